@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by working concrete cases
+through it. Each finding below keeps its failing case, the fix that the
+specification adopted, and the test or run that covers it. Testbench runs are
+named by their plusargs (``test=NAME``), and run records are in ``runs/``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Step 0 needed column 0 unscaled and scaled (79 entries each) while the
+       look-ahead captured column 1, so 237 live entries met an 80-entry row
+       buffer.
+     - high
+     - Row-group order with the ``L`` word as the per-lane operand and the
+       unscaled pivot column as the broadcast. Two 80-entry halves (current
+       and next column). The S ops scale the column during the step.
+     - ``test=workload`` and ``test=pivots`` (solve and marginalize bit-exact
+       with the look-ahead)
+   * - R2
+     - Counting from the command's last beat, twelve queued two-keyframe rows
+       added 1,824 cycles and the marginalization read 13,326 against 12,000.
+     - high
+     - Each phase is counted from taking its command out of staging and the
+       count is reported in the result packet and a register.
+     - ``test=staging_full`` (staging full ahead of every command) and
+       ``test=workload`` (reported against port counts)
+   * - R3
+     - A marginalize after a solve eliminated on ``L`` and ``D``. For
+       H = [[4, 2], [2, 3]] the Schur complement 2 became 1.9375 and stayed in
+       the prior until reset.
+     - high
+     - Matrix state (none, assembling, factored). Rows, solve and marginalize
+       are taken only while assembling, and otherwise dropped, counted and
+       answered with a refused packet.
+     - ``test=refused`` and the model's self-test (the 2 x 2 case)
+   * - R4
+     - With rows for slots 0 and 1 only, pivot 32 was 0 and every increment
+       came out NaN. Subnormal and NaN pivots did the same or set no flag.
+     - high
+     - Inactive states (pads and empty positions) get a unit diagonal and
+       are skipped. A pivot passes only when finite, positive and at least
+       the floor, so zero, subnormal, negative and NaN pivots fail. A failing
+       state is skipped and its increment is +0.
+     - ``test=pivots``
+   * - R5
+     - A pivot floor write acted in ingress about 5,000 cycles before a queued
+       factor, and a status read overtook an earlier increment.
+     - medium
+     - Every packet passes through staging and acts when taken. A
+       configuration packet enters staging only after its check sequence
+       passes. Output packets leave in command order.
+     - ``test=order``
+   * - R6
+     - With the word address mod 4 as the bank, the marginalization stalled
+       517 to 546 cycles and read 12,019 against 12,000.
+     - medium
+     - Bank ``(m + j) mod 4`` and a two-op issue window. The schedule model
+       counts every bubble.
+     - ``model/schedule.py`` figures in ``runs/`` and ``test=workload``
+       (reported counts equal to the model's)
+   * - R7
+     - One word a cycle cannot feed five or six lanes, and three lanes need
+       two broadcast values a cycle.
+     - medium
+     - The datapath is built for four lanes and the RTL rejects other values.
+       First synthesis gives the lane's cells and the projection for 3 to 6
+       lanes.
+     - first synthesis run record
+   * - R8
+     - With ``c`` always a bank word, the back solve needed at least 1,640
+       cycles against 1,100.
+     - medium
+     - The back substitution reads four ``L`` words a cycle, one per bank,
+       and keeps ``x`` in the row buffer: 820 BS ops.
+     - ``model/schedule.py`` and ``test=workload``
+   * - R9
+     - A reset during beat 3 of a 9-beat row made ingress take beat 4 as a
+       header and read unwritten bank words.
+     - medium
+     - After reset the matrix state is none, so rows and commands are
+       dropped until a window start. A partial packet is lost and the first
+       beat after reset starts a new one. Minimum reset length 8 cycles.
+     - ``test=reset_mid`` and ``test=reset_min``
+   * - R10
+     - The kit's ``fakeram_256x128`` model ORs writes, and its
+       ``fakeregfile_128x64`` model has single-port pins.
+     - low
+     - The project's own models of both macros, named under ``[[macro]]``
+       and used by every simulation.
+     - ``tests/unit/mem`` (write, second write, read of one address)
+
+Noted without a failing case
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Answer
+     - Covered by
+   * - About 1,300 macro inputs need 50 ps of hold at every corner.
+     - Macro clock pins balanced against the bank registers, room for
+       buffers in the channels.
+     - first clock tree run (not yet run)
+   * - Reserved M7 tracks counted from the die origin.
+     - Die width a multiple of 0.192 um, every third track blocked.
+     - floorplan check in CI
+   * - The scan swap widens flops.
+     - The slice script places the flops after the swap.
+     - placement run record
+   * - Chain-end flops become port registers through ``scan_out``.
+     - Checked by the port skew rule at the first full pass.
+     - first full sign-off pass (not yet run)
+   * - The prior gradient is not moved to a new linearization point.
+     - See the second review, case 1.
+     - ``test=prior``
+   * - Static IR drop needs logic power.
+     - Measured at the first power run.
+     - first full sign-off pass (not yet run)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A retained state with prior H = 4 and b = 4 kept returning an
+       increment of 1 after the DSP had moved it by 1, because the block
+       reloaded the stale prior gradient and nothing could change it.
+     - high
+     - A prior read gives the DSP the prior, and a gradient row adds its
+       correction ``-H d`` after window start. The interface document gives
+       the procedure.
+     - ``test=prior``
+   * - 2
+     - A row with J0 = NaN made L10 = NaN x 0 and spread NaN to every later
+       state, and a marginalize wrote it into the prior.
+     - high
+     - A failing state's step is skipped (no updates), its ``L`` column is
+       never read, and the back substitution leaves out its terms.
+     - ``test=pivots``
+   * - 3
+     - Unit diagonals of empty slots entered the prior and later acted as a
+       measurement of 1 on a new keyframe, halving its increment.
+     - high
+     - The prior stores +0 in every row and column of an inactive state, and
+       window start applies unit diagonals only to the states inactive then.
+     - ``test=prior``
+   * - 4
+     - A 140-beat configuration packet filled staging before its check
+       sequence arrived and hung the input until reset.
+     - medium
+     - Configuration packets are exactly one beat. A longer one is dropped
+       with its beats through ``tlast`` and counted.
+     - ``test=order`` and ``tests/unit/io``
+   * - 5
+     - With a floor of 100, every pad pivot of 1.0 failed, so the flag and
+       first failing state always pointed at state 15.
+     - medium
+     - Pads and states of empty positions are exempt from the pivot test.
+     - ``test=pivots``
