@@ -242,7 +242,7 @@ reciprocal     fls_recip          iterative, correctly rounded reciprocal of the
 row buffer     fls_row_buffer     two halves of 80 x 32 bits, row residuals, pivot and ``z`` registers
 banks          fls_bank x 7       macro wrapper with the input and read data registers beside the pins
 crossbar       fls_xbar           read crossbar to the lane operands and write crossbar to the banks
-egress         fls_egress         output FIFO, output skid register, ``irq_done`` register
+egress         fls_egress         16-beat output FIFO, output skid register, ``irq_done`` register
 clock gate     fls_clock_gate     ICG wrapper, test enable from ``scan_en``
 ============== ================== ==============================================
 
@@ -296,6 +296,13 @@ BS   four words, one a bank  ``x(4p + r)``          entry ``r`` of each  ``y(4n 
 OUT  none or a prior word    none                   none                 row buffer or word    output FIFO
 ==== ======================= ====================== ==================== ===================== ===============================
 
+Assembly adds one op, AL, once per row group of a row. It loads the lanes'
+``L`` registers with ``v(4m + l)``, and the AS ops of that row group take
+``b`` from there. The broadcast operands of U and AS come from one lane of the
+row buffer's single read port, and BS takes ``x(4p + r)`` from the two ``z``
+registers, which are idle in the back substitution. The values are those of
+the table.
+
 Lanes that an op does not update pass ``c`` and, where the word is written,
 write it back unchanged.
 
@@ -344,6 +351,9 @@ An op is ready when:
   would use the macro port in the same cycle),
 - no word that it reads is written by an op issued in the 9 cycles before it
   (the ten-entry hazard table of addresses in flight),
+- the first op of a step whose pivot is tested issues at least 20 cycles
+  after the op that captured the pivot, whether the pivot passes or not,
+  because the pivot test and the reciprocal start from the captured value,
 - every captured value that it uses was captured by an op issued at least 6
   cycles earlier, and ``rho(k)`` is in its register,
 - for an OUT op, the output FIFO has room for it and every op in flight.
@@ -355,17 +365,24 @@ ops removes nearly every bank conflict.
 Throughput
 ~~~~~~~~~~
 
-Each phase is counted from the cycle in which the sequencer takes the command
-out of staging to the cycle in which the last increment word is handed to the
-output FIFO (solve) or the last prior word is written and the slot map is
-updated (marginalize). The count is reported in the result packet and in
+When the sequencer takes a solve or marginalize out of staging, it waits
+until the ops of earlier packets have left the pipeline. The phase is then
+counted from the cycle in which its first op issues to 35 cycles after its
+last BS op issues (solve), which is the cycle in which the last increment word
+enters the output FIFO, or to 12 cycles after its last op issues
+(marginalize), which is the cycle in which the last prior word is written and
+the slot map changes. The count is reported in the result packet and in
 SOLVE_CYCLES or MARG_CYCLES, so rows still queued ahead of a command do not
-count.
+count. The increment header leaves before the increment words, so its count
+assumes that the output FIFO accepts those words without a stall. The FIFO
+holds 16 beats, more than the ops in flight, so this holds whenever the sink
+takes one beat every cycle or so, and a stalled sink makes the reported count
+smaller than the real one.
 
 At four lanes and a full window the op counts follow from the step order.
 The solve issues 23,060 S, U and G ops (steps of the 75 real states), 65 LD
 ops (the start and the steps of the pads), 20 DS ops, 820 BS ops and 20 OUT
-ops, 24,045 in all. The marginalization issues 21 LD ops and 10,852 S, U and
+ops, 23,985 in all. The marginalization issues 21 LD ops and 10,852 S, U and
 G ops. The remaining cycles are bubbles from the
 issue rules, chiefly at the start of each step and in the short last steps of
 the solve, where a step is shorter than the pivot's reciprocal latency. The
@@ -377,7 +394,9 @@ Reset
 -----
 
 ``rst_n`` is sampled by one register beside its pin and pipelined by two more
-stages to the units. The minimum reset length is 8 cycles, which covers the
+stages to the units. Ingress and egress leave reset one cycle after the
+other units, so that ``s_axis_tready``, ``m_axis_tvalid`` and ``irq_done`` stay
+low for four cycles after the sampled reset rises. The minimum reset length is 8 cycles, which covers the
 three stages, the deepest control pipeline (the ten cycles of the
 read-modify-write pipeline are cleared by the valid bits, which all reset in
 one cycle) and a margin. Reset clears every valid bit, pointer, state and
