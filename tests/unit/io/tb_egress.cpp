@@ -8,6 +8,8 @@
 
 namespace {
 
+constexpr int kFifoDepth = 16;
+
 using io::Beat;
 using io::Word;
 
@@ -144,15 +146,15 @@ class Bench {
 
   void check(bool ready) {
     const auto& root = *dut.rootp;
-    const int occupancy = (root.fls_egress__DOT__write_ptr - root.fls_egress__DOT__read_ptr) & 15;
-    result.expect(occupancy <= 8, cycle, "fifo overflow");
+    const int occupancy = (root.fls_egress__DOT__write_ptr - root.fls_egress__DOT__read_ptr) & (2 * kFifoDepth - 1);
+    result.expect(occupancy <= kFifoDepth, cycle, "fifo overflow");
     if (occupancy > max_occupancy)
       max_occupancy = occupancy;
     if (first_after_reset_)
       result.expect(dut.free_slots == 0 && !dut.m_axis_tvalid && !dut.irq_done, cycle,
                     "outputs not low in the first cycle after reset");
     else
-      result.expect(dut.free_slots == 8 - occupancy, cycle, "free_slots is not the free entries");
+      result.expect(dut.free_slots == kFifoDepth - occupancy, cycle, "free_slots is not the free entries");
 
     const Word data{dut.m_axis_tdata[0], dut.m_axis_tdata[1], dut.m_axis_tdata[2], dut.m_axis_tdata[3]};
     if (waiting_) {
