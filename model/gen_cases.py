@@ -5,6 +5,7 @@ from a fixed seed, so the output is the same on every run.
 """
 
 import argparse
+import itertools
 import os
 import random
 import sys
@@ -169,6 +170,14 @@ class Case:
                       for position in positions}
             self.row(blocks, self.rng.uniform(-0.5, 0.5))
 
+    def every_mask(self, positions, scale=0.2):
+        """A row and a gradient row for every set of keyframes, so that slot masks skip slots."""
+        for size in range(1, len(positions) + 1):
+            for chosen in itertools.combinations(positions, size):
+                self.links(chosen, 1, scale=scale)
+                self.row({position: [self.rng.uniform(-scale, scale) for _ in range(15)] for position in chosen},
+                         self.rng.uniform(-0.5, 0.5), gradient_only=True)
+
     def window_rows(self, count):
         self.anchors(range(count))
         for position in range(count - 1):
@@ -223,6 +232,7 @@ def workload():
     case.anchors(range(4), low=0.5, high=1.0)
     case.links((3, 4), 4)
     case.links(tuple(range(5)), 2, scale=0.3)
+    case.every_mask(range(5))
     case.solve()
     case.prior_read()
     case.epilogue()

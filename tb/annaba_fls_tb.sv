@@ -674,12 +674,24 @@ module annaba_fls_tb;
     board.read_register(REG_CONFIG_DROPS, 32'd0);
     drain();
 
-    // a marginalization of one empty keyframe leaves a prior of zeros
+    // a marginalization of one empty keyframe leaves a prior of zeros. The
+    // sink stalls until the marginalization has ended, and the register values
+    // ahead of it fill the output FIFO, the output skid register and the port
+    // register, so that the done packet waits for room.
     slot_map = shifted_map(SLOT_MAP_RESET[14:0]);
     status = status_word(2'd0, 1'b1, 1'b1, 7'd0, 3'd0, 3'd0);
+    ready_hold_low = 1'b1;
     board.send_packet(window_start_beat(3'd1));
+    for (int index = 0; index < OUTPUT_FIFO_BEATS + 2; index++) begin
+      board.read_register(REG_ID, ID_VALUE);
+    end
     board.send_packet(command_beat(TYPE_MARGINALIZE));
     board.expect_beat(marginalize_done(3'd0, slot_map, 32'h0, status), 1'b1, COUNT_MASK);
+    while (board.source_queue.size() > 0) begin
+      step();
+    end
+    step(MARG_LIMIT + PORT_LATENCY);
+    ready_hold_low = 1'b0;
     board.read_count_register(REG_MARG_CYCLES);
     board.read_register(REG_SLOT_MAP, {17'h0, slot_map});
     board.send_packet(command_beat(TYPE_PRIOR_READ));

@@ -42,6 +42,9 @@ package fls_tb_pkg;
   localparam int SOLVE_LIMIT = 28000;
   localparam int MARG_LIMIT = 12000;
 
+  // beats of the output FIFO, not counting the output skid register
+  localparam int OUTPUT_FIFO_BEATS = 16;
+
   // the short model case that follows every reset
   localparam string SHORT_CASE = "short";
 
@@ -253,6 +256,8 @@ package fls_tb_pkg;
     int latency_checked = 0;
     longint latency_smallest = -1;
     longint latency_largest = -1;
+    longint solve_latency_smallest = -1;
+    longint marg_latency_largest = -1;
     longint solve_reported_max = -1;
     longint marg_reported_max = -1;
     longint last_solve_reported = 0;
@@ -630,6 +635,17 @@ package fls_tb_pkg;
       end
     endfunction
 
+    // Both counts end in the cycle in which the last beat of the result is
+    // handed to the output. The increment words go from the lanes into the
+    // output FIFO, while the sequencer forms the done packet, which may take
+    // one cycle more.
+    function void check_done_latency();
+      if (solve_latency_smallest >= 0 && marg_latency_largest > solve_latency_smallest + 1) begin
+        fail($sformatf("port count minus reported count is %0d cycles for a marginalize but %0d for a solve",
+                       marg_latency_largest, solve_latency_smallest));
+      end
+    endfunction
+
     // the counts of one solve or marginalize against the ports and the model
     function void check_counts(int command);
       logic [127:0] header;
@@ -684,6 +700,13 @@ package fls_tb_pkg;
           fail($sformatf("%s %0d: port count %0d exceeds the reported count %0d by more than %0d cycles with nothing queued ahead",
                          name, command, port, reported, PORT_LATENCY));
         end
+        if (is_solve && (solve_latency_smallest < 0 || port - reported < solve_latency_smallest)) begin
+          solve_latency_smallest = port - reported;
+        end
+        if (!is_solve && port - reported > marg_latency_largest) begin
+          marg_latency_largest = port - reported;
+        end
+        check_done_latency();
       end
 
       if (compare_counts && header_predicted[command] && reported != predicted) begin
