@@ -40,18 +40,40 @@ centres of their load groups, before repair. The worst path before
     Endpoint: u_recip/divisor_inf$_DFF_P_
                             1096.8   data arrival time
 
-======================= ========== ==========
-Figure                  place-01   place-02
-======================= ========== ==========
-WNS at SS (ps)          -261.3     +6.6
-TNS at SS (ps)          -728,069   0
-hold, ideal clocks (ps) -14.8      -14.7
-placed cells            n/a        76,710
-utilization             n/a        57%
-======================= ========== ==========
+======================= ========== ========== ==========
+Figure                  place-01   place-02   place-03
+======================= ========== ========== ==========
+WNS at SS (ps)          -261.3     +6.6       +1.4
+TNS at SS (ps)          -728,069   0          0
+hold, ideal clocks (ps) -14.8      -14.7      -14.8
+placed cells            n/a        76,710     79,342
+utilization             n/a        57%        57%
+======================= ========== ========== ==========
 
-The floorplan check (``flow/check_floorplan.tcl``) passed on place-02: eight
-chains of 1,844 and 1,845 flops, every one of 8,017 slice registers within
+place-03
+--------
+
+Synthesis was made hierarchical (``synth-02``, 74,588 cells), so that the
+lanes' broadcast operand registers are no longer merged into one flop, and
+every non-clock net with more than 64 loads is now built as a BUFx12f tree.
+The floorplan followed the larger synthesis: die 239.424 x 171.720 um, core
+237.222 x 169.560 um (aspect 1.399), 52.0% starting utilization, 1,247 M7
+triples wide. After placement::
+
+    worst slack max 1.4
+    tns max 0.0
+    worst slack min -14.8
+
+The worst path runs from ``u_sequencer/u_issue/result_stage[11]`` through the
+sequencer's start logic and a ten-deep OR3 chain in ``u_recip`` to
+``u_recip/remainder[24]``. A global route estimate gave no overflow and 27.5%
+usage (M2 and M3 at 40%, M7 at 6.9% with a third of its tracks removed). One
+slew violation of 0.04 ps remains. The 15,792 flops form eight chains of
+1,974.
+
+The floorplan check (``flow/check_floorplan.tcl``) passed on place-02 and
+place-03: eight
+chains within one flop of each other, every one of 8,017 slice registers within
 2 um of its site, every flop a scan flop, signals on M2 to M7, and no M7 wire
 on a reserved track.
 

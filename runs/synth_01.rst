@@ -36,6 +36,11 @@ Lanes  Synthesized cells Placed cells (x 1.063, est.)
 6      86,300            91,700
 ====== ================= ===========================
 
+The hierarchical synthesis of ``synth-02``, which keeps the lanes' broadcast
+operand registers apart, gave 74,588 cells and 79,342 placed cells
+(``place-03``), which moves every row of the projection up by about 2,400
+synthesized cells. Three lanes would then place at about 72,000.
+
 No lane count in the range brings the block near 52,000 placed cells. Three
 lanes come nearest, but need a datapath the plan has not worked out (two
 broadcast values a cycle across a split word) and would save about 8%. The

@@ -21,22 +21,23 @@ done yet.
 
 ## Targets and measured results
 
-Figures are from commit 79f3273's RTL (unchanged since e5146f3) and the runs
-named; `runs/README.rst` has the table of runs.
+Figures are from the RTL of commit e5146f3 (unchanged since, apart from
+tests) and the flow of commit 37294fb, in the runs named; `runs/README.rst`
+has the table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, SS 0.63 V 100 C | 1176 ps | WNS +6.6 ps, TNS 0 after placement | place-02 |
-| Hold, SS and FF | 0 ps | -14.7 ps before the clock tree, not repaired | place-02 |
+| Clock, SS 0.63 V 100 C | 1176 ps | WNS +1.4 ps, TNS 0 after placement | place-03 |
+| Hold, SS and FF | 0 ps | -14.8 ps before the clock tree, not repaired | place-03 |
 | Solve, full window | 28,000 cycles | 24,927 | bench-01, model-01 |
 | Marginalization | 12,000 cycles | 11,000 | bench-01, model-01 |
-| Placed cells | about 52,000 | 76,710 (72,177 synthesized) | place-02, synth-01 |
-| Starting utilization | 52% | 52.0% | place-02 |
-| Core aspect | 1.4:1 | 1.400 (235.116 x 167.940 um) | place-02 |
-| Scan chains | 8, within 5% | 8, 1,844 to 1,845 flops | place-02 |
-| Slice registers from their sites | 2 um after routing | all 8,017 within 2 um after placement | place-02 |
-| SLVT share | at most 25% | 0% (LVT only) | synth-01 |
-| Signal layers | M1 to M7, one M7 track in three free | M2 to M7, no M7 wire on a reserved track | place-02 |
+| Placed cells | about 52,000 | 79,342 with 5,372 taps (74,588 synthesized) | place-03, synth-02 |
+| Starting utilization | 52% | 52.0% | place-03 |
+| Core aspect | 1.4:1 | 1.399 (237.222 x 169.560 um) | place-03 |
+| Scan chains | 8, within 5% | 8 of 1,974 flops | place-03 |
+| Slice registers from their sites | 2 um after routing | all 8,017 within 2 um after placement, routing not run | place-03 |
+| SLVT share | at most 25% | 0% (LVT only) | synth-02 |
+| Signal layers | M1 to M7, one M7 track in three free | M2 to M7, reserved M7 tracks removed from the grid | place-03 |
 | Static IR drop | 3% per rail | not run | |
 | Mutants | 85% and 70% | 90% and 85% | bench-01 |
 | Coverage | 90% lines and branches | 98.4% and 97.1% | bench-01 |
@@ -60,8 +61,8 @@ Closed:
 Open:
 - clock tree, routing, ECO, GDS, hand-off views and the full `signoff` run in
   both modes,
-- the area: 76,710 placed cells against about 52,000. Three lanes would come
-  nearer (about 69,000) but need a datapath the plan has not worked out, so
+- the area: 79,342 placed cells against about 52,000. Three lanes would come
+  nearer (about 72,000) but need a datapath the plan has not worked out, so
   the plan revision that the lane rule asks for is open (`runs/synth_01.rst`),
 - five surviving mutants, shown unreachable by probes but not proved
   (`runs/bench_01.rst`), and bench runs of 41 s against the 40 s budget,
