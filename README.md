@@ -58,7 +58,7 @@ Closed:
   the floorplan, power grid, scan swap and stitching, slice placement and the
   floorplan check.
 
-Open:
+Open (the misses with a figure are rows of `signoff/pending`):
 - clock tree, routing, ECO, GDS, hand-off views and the full `signoff` run in
   both modes,
 - the area: 79,342 placed cells against about 52,000. Three lanes would come
