@@ -32,3 +32,7 @@ exist yet, and the overflow of place-03 is the global router's estimate.
   ``synth-02`` and ``place-03`` are the flow of commit 37294fb as ``make ci``
   runs it, with hierarchical synthesis. The picture ``placed.png`` is from
   ``place-02``.
+
+``.ci/run`` on a clean clone of commit 37294fb, with an empty HOME, took
+about 24 minutes and ended ``4 passed, 0 failed``. Its placement repeated
+place-03 exactly (+1.4 ps, 79,342 cells), and the floorplan check passed.
