@@ -408,7 +408,12 @@ Clocking and test
 
 One clock tree serves the flops, the clock gates and the nine macros. Every
 register group with a load enable sits behind ``fls_clock_gate``, whose test
-enable is ``scan_en``. The block has no synchronizer because it has one clock
+enable is ``scan_en``. The macros' clock pins are kept off the tree while it is
+built and then joined to it one stage above the leaf net of their own bank
+registers, at the input of the registers' clock gate or at the buffer that
+drives their leaf net. A macro thus sees its clock one stage before its bank
+registers, which adds that stage's delay to the 50 ps hold at its inputs, while
+setup at those inputs has hundreds of picoseconds to spare. The block has no synchronizer because it has one clock
 and a synchronous reset. Scan uses eight chains of equal length within 5%,
 stitched by placement by the project's own script after the flops are swapped
 to ``SDFH`` scan flops. The scan ports exist in the RTL with ``scan_out`` tied
@@ -427,11 +432,31 @@ the macros, kept one channel width away from the bank pins. The input stream
 pins are on the west edge, the output stream on the east edge, and the clock,
 reset, interrupt and scan pins on the south edge.
 
-The core is a 1.4 to 1 rectangle sized from the first synthesis at 52%
-utilization, counted as synthesized cell and macro area over core area. Its
-width is a multiple of three M7 pitches, so that every third M7 track,
+The outline is fixed at RTL freeze. The frozen RTL synthesizes to 74,588
+cells of 10,521.3 um2 and nine macros of 10,393.2 um2, and at 52% starting
+utilization (synthesized cell and macro area over core area) on a 1.4 to 1
+core this gives the outline below.
+
+=======  ==========  ============  ==========
+Outline  Width (um)  Height (um)  Area (um2)
+=======  ==========  ============  ==========
+Die      239.424     171.720      41,113.9
+Core     237.222     169.560      40,223.4
+=======  ==========  ============  ==========
+
+The core margin is 1.08 um on every side. The die width is a multiple of three
+M7 pitches (1,247 x 0.192 um), so that every third M7 track,
 counted from the die origin, is left free across the block for the camera bus
 that the top level routes overhead. Signals use M1 to M7. The power grid uses
 M1 and M2 rails, M5 and M6 straps and M8 and M9 straps, with the M9 straps as
 the supply pins. The static drop limit is 3% per rail, with 3 mW for each
 256 x 128 macro and 1.5 mW for each staging macro.
+
+RTL freeze
+----------
+
+The RTL is frozen at four lanes, with the outline above. A later change to the
+RTL needs a reason from a sign-off report, a timing path, a review finding or a
+failing test, and the run record that follows it names that reason. The
+outline stays fixed through such changes, so their area shows as a change of
+utilization.

@@ -32,22 +32,19 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die width is a whole number of M7 track triples, so the reserved camera bus
-# tracks repeat wherever the top places the block on its own triple grid.
-set utilization 0.52
-set aspect 1.4
+# The outline is fixed at RTL freeze. It came from the frozen RTL's synthesis, with
+# 20,914.5 um2 of cells and macros at 52% starting utilization on a 1.4:1 core. The
+# die width is a whole number of M7 track triples, so the reserved camera bus tracks
+# repeat wherever the top places the block on its own triple grid.
 set margin 1.08
+set die_width 239.424
+set die_height 171.720
+set core_width 237.222
+set core_height 169.560
 set site_width 0.054
 set row_height 0.27
 set m7_pitch 0.064
 set m7_triple [expr {3 * $m7_pitch}]
-
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {sqrt($core_target * $aspect)}]
-set die_width [expr {round(($core_width + 2 * $margin) / $m7_triple) * $m7_triple}]
-set core_width [expr {floor(($die_width - 2 * $margin) / $site_width + 1e-6) * $site_width}]
-set core_height [expr {round($core_width / $aspect / $row_height) * $row_height}]
-set die_height [expr {$core_height + 2 * $margin}]
 
 initialize_floorplan \
   -site asap7sc7p5t \
