@@ -11,6 +11,9 @@ export SDC_FILE := $(abspath $(SDC_FILE))
 export NUM_CORES
 
 ORFS_WORK := $(BUILD_DIR)/orfs
+FINAL := $(BUILD)/final
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON_EXE ?= python3
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
 
 # DFFHQx4 has no scan twin, and the platform resets this list, so it goes on the command line
@@ -32,7 +35,7 @@ export QT_QPA_PLATFORM := offscreen
 
 STAGE_SCRIPTS := flow/common.tcl
 
-.PHONY: synth floorplan pdn scan slices global place check ci clean
+.PHONY: synth floorplan pdn scan slices global place cts groute route eco final check ci signoff own-checks clean
 
 synth: $(BUILD)/synth/$(DESIGN).synth.v
 floorplan: $(BUILD)/floorplan.odb
@@ -41,6 +44,11 @@ scan: $(BUILD)/scan.odb
 slices: $(BUILD)/slices.odb
 global: $(BUILD)/global.odb
 place: $(BUILD)/placed.odb
+cts: $(BUILD)/cts.odb
+groute: $(BUILD)/groute.odb
+route: $(BUILD)/route.odb
+eco: $(BUILD)/eco.odb
+final: $(FINAL)/$(DESIGN).gds $(BUILD)/reports/congestion_map.png
 
 $(BUILD)/synth/$(DESIGN).synth.v: $(RTL_FILES) $(SDC_FILE) flow/config.mk
 	mkdir -p $(BUILD)/synth $(BUILD)/logs $(BUILD)/reports
@@ -68,14 +76,149 @@ $(BUILD)/global.odb: $(BUILD)/slices.odb $(SDC_FILE) flow/global_place.tcl flow/
 $(BUILD)/placed.odb: $(BUILD)/global.odb flow/place.tcl $(STAGE_SCRIPTS)
 	$(call TIMED,place) $(OPENROAD) -log $(BUILD)/logs/place.log flow/place.tcl
 
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC_FILE) flow/cts.tcl flow/restitch.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
+	$(call TIMED,cts) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
+
+$(BUILD)/groute.odb: $(BUILD)/cts.odb flow/groute.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
+	$(call TIMED,groute) $(OPENROAD) -log $(BUILD)/logs/groute.log flow/groute.tcl
+
+$(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
+	$(call TIMED,route) $(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/route.odb flow/eco.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
+	$(call TIMED,eco) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
+
+# The final database comes from the ECO stage. FINAL_FROM=route takes the routed
+# database as it stands, for a sign-off run ahead of the ECO round.
+FINAL_FROM ?= eco
+export FINAL_FROM
+
+$(FINAL)/$(DESIGN).final.odb $(FINAL)/$(DESIGN).final.def $(FINAL)/$(DESIGN).final.v &: $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
+	$(call TIMED,final) $(OPENROAD) -log $(BUILD)/logs/final.log flow/final.tcl
+
+# The layer technology for the stream-out is generated with the LEF paths counted
+# from the DEF's folder, as KLayout reads them.
+$(FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mkdir -p $(FINAL)
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FINAL)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(FINAL)/klayout_tech.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	  --reference-dir $(abspath $(FINAL))
+
+# The SRAM abstracts have no layout, so the stream-out leaves them as empty cells.
+$(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).final.odb $(FINAL)/klayout.lyt
+	GDS_ALLOW_EMPTY='fake.*' $(call TIMED,gds) klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(FINAL)/$(DESIGN).final.def \
+	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/logs/gds.log 2>&1
+
+# hand-off views
+# They come from the final database unless VIEWS_ODB names another. On a database
+# without routing, VIEWS_PARASITICS=placement gives trial views from estimates.
+VIEWS_ODB ?= $(FINAL)/$(DESIGN).final.odb
+VIEWS_DIR ?= $(BUILD)/views
+VIEWS_PARASITICS ?= extracted
+VIEWS_WORK = $(VIEWS_DIR)_work
+VIEWS_TIMED = /usr/bin/time -f "%e s elapsed, %M KB peak" -o $(VIEWS_WORK)/$(1).time
+export VIEWS_ODB VIEWS_DIR VIEWS_PARASITICS
+
+VIEWS := $(addprefix $(VIEWS_DIR)/$(DESIGN),.v .spef .lef _func.sdc _shift.sdc _ss.lib _ff.lib)
+
+.PHONY: views views-selftest
+
+views: $(VIEWS)
+	tclsh flow/check_views.tcl $(VIEWS_DIR)
+
+views-selftest: $(VIEWS)
+	tclsh flow/check_views.tcl --broken $(VIEWS_DIR)
+
+$(VIEWS_DIR)/$(DESIGN).v $(VIEWS_DIR)/$(DESIGN).spef $(VIEWS_WORK)/$(DESIGN).stock.lef $(VIEWS_WORK)/$(DESIGN).shapes.lef &: \
+    $(VIEWS_ODB) flow/views.tcl
+	mkdir -p $(VIEWS_WORK)
+	$(call VIEWS_TIMED,views) $(OPENROAD) -log $(VIEWS_WORK)/views.log flow/views.tcl
+
+$(VIEWS_DIR)/$(DESIGN).lef: $(VIEWS_WORK)/$(DESIGN).stock.lef $(VIEWS_WORK)/$(DESIGN).shapes.lef flow/abstract.tcl
+	tclsh flow/abstract.tcl $(VIEWS_WORK)/$(DESIGN).stock.lef $(VIEWS_WORK)/$(DESIGN).shapes.lef $@
+
+$(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN).spef flow/views_sdc.tcl
+	$(call VIEWS_TIMED,sdc_$*) env VIEWS_MODE=$* $(OPENROAD) -log $(VIEWS_WORK)/sdc_$*.log flow/views_sdc.tcl
+
+$(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN).spef flow/views_timing.tcl
+	$(call VIEWS_TIMED,timing_$*) env VIEWS_CORNER=$* $(OPENROAD) -log $(VIEWS_WORK)/timing_$*.log flow/views_timing.tcl
+
 check: $(BUILD)/placed.odb flow/check_floorplan.tcl
 	$(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants -j $(NUM_CORES) --out $(BUILD)/signoff/function
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/function
 	$(MAKE) place
 	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
 	$(MAKE) check
+
+# overflow regions of the global route over the floorplan
+$(BUILD)/reports/congestion_map.png: $(BUILD)/groute.odb $(FINAL)/$(DESIGN).final.def flow/congestion_map.py
+	klayout -zz -rd def_path=$(FINAL)/$(DESIGN).final.def -rd report=$(BUILD)/reports/groute_congestion.rpt \
+	  -rd out=$@ -r flow/congestion_map.py
+
+# own layout checks
+LAYOUT_DB ?= $(FINAL)/$(DESIGN).final.odb
+LAYOUT_STAGE ?= routed
+LAYOUT_FAULTS := outline:1 clock:2 slvt:3 slices:4 m7:5 pins:6 macros:6
+
+.PHONY: check-layout check-layout-selftest
+
+check-layout: $(LAYOUT_DB) flow/check_layout.tcl flow/check_common.tcl
+	mkdir -p $(BUILD)/logs $(BUILD)/reports
+	CHECK_DB=$(LAYOUT_DB) CHECK_STAGE=$(LAYOUT_STAGE) CHECK_REPORT=$(BUILD)/reports/check_layout.txt \
+	  $(call TIMED,check_layout) $(OPENROAD) -log $(BUILD)/logs/check_layout.log flow/check_layout.tcl
+
+# Each fault must fail its own item with exit 1, not 2, which would mean it was not measured.
+check-layout-selftest: $(LAYOUT_DB) flow/check_layout.tcl flow/check_common.tcl
+	mkdir -p $(BUILD)/check_layout_selftest
+	for pair in $(LAYOUT_FAULTS); do \
+	  fault=$${pair%:*}; item=$${pair#*:}; \
+	  CHECK_DB=$(LAYOUT_DB) CHECK_STAGE=$(LAYOUT_STAGE) CHECK_BROKEN=$$fault \
+	    CHECK_REPORT=$(BUILD)/check_layout_selftest/$$fault.txt \
+	    $(OPENROAD) -log $(BUILD)/check_layout_selftest/$$fault.log flow/check_layout.tcl; \
+	  status=$$?; \
+	  test $$status -eq 1 && grep -q "^FAIL  $$item " $(BUILD)/check_layout_selftest/$$fault.txt \
+	    || { echo "check_layout: fault $$fault did not fail item $$item (exit $$status)"; exit 1; }; \
+	done
+	@echo "check_layout: every fault failed its item"
+
+# own checks on the final netlist
+GATE_NETLIST ?= $(FINAL)/$(DESIGN).final.v
+CHECKS := build/checks
+
+.PHONY: scan-flush scan-flush-broken reset-x reset-x-broken
+
+scan-flush: $(GATE_NETLIST)
+	python3 checks/scan/flush.py --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush
+
+# Each broken copy must end in the check's own failure (exit 1), not in a crash (exit 2).
+scan-flush-broken: $(GATE_NETLIST)
+	python3 checks/scan/flush.py --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush_se --broken se; test $$? -eq 1
+	python3 checks/scan/flush.py --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush_si --broken si; test $$? -eq 1
+
+reset-x: $(GATE_NETLIST)
+	python3 checks/reset/reset_x.py --netlist $(GATE_NETLIST) --work $(CHECKS)/reset_x
+
+reset-x-broken:
+	python3 checks/reset/reset_x.py --work $(CHECKS)/reset_x_broken --broken; test $$? -eq 1
+
+# the whole level, outside CI
+# The own checks run after the sign-off command, each on the final database or
+# netlist, and each also on its broken input, which must fail.
+own-checks: scan-flush scan-flush-broken reset-x reset-x-broken check-layout check-layout-selftest views views-selftest
+
+signoff: $(FINAL)/$(DESIGN).gds
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(BUILD)

@@ -1,0 +1,84 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+read_stage route
+source flow/stage_procs.tcl
+
+set block [ord::get_db_block]
+
+# extracted parasitics
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_before.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_before.spef
+}
+report_stage_timing $reports/eco_before.txt
+
+# cells before the repair
+set locked {}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# repair
+# Cells that were there before are locked around legalisation, so that only new
+# and resized cells move.
+# Hold only: the setup misses of the row buffer columns need placement work, not an
+# eco, and repair_timing made no progress on them at global route.
+global_route -start_incremental
+repair_timing -hold -hold_margin 5 -allow_setup_violations
+restore_slice_flops
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# nets of new, resized or moved cells lose their wires
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+if {[dict size $touched] > 0} {
+  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
+    -drc_report_iter_step 5 -or_seed 42 -verbose 1
+}
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the eco"
+}
+
+# timing after the repair
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/eco_after.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/eco_after.spef
+}
+report_stage_timing $reports/eco_after.txt
+puts [exec head -30 $reports/eco_after.txt]
+
+write_stage eco

@@ -1,0 +1,66 @@
+source flow/common.tcl
+set ::clock_tree_built 1
+read_stage cts
+source flow/stage_procs.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# clock nets without the double-spacing rule
+# The tree builder gives the upper nets of every branch double spacing. With 279
+# clock gates, 160 of them in the row buffer's slice columns, 579 such nets crowd
+# the slices, and the global router spent over 100 rounds dropping the rule net by
+# net without clearing the overflow.
+set released 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr released
+  }
+}
+puts "clock nets released from their non-default rule: $released"
+
+# global route
+pin_access
+global_route -congestion_iterations 10 -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
+estimate_parasitics -global_routing
+report_stage_timing $reports/groute_before_repair.txt
+
+# electrical repair on global-route parasitics
+# Setup is not repaired here. The row buffer's slice columns overflow, and the
+# router's detours there left setup 674 ps short, beyond what repair_timing could
+# move in ten minutes. The misses go to the ECO stage and the run record.
+repair_design
+restore_slice_flops
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $reports/groute_congestion_design.rpt
+check_placement -verbose
+global_connect
+
+# Antennas are repaired after detailed routing, where the wires are final.
+
+write_stage groute
+
+# reports
+# The incremental router can leave the global-route parasitics unusable (EST-0005),
+# and placement estimates then stand in, as the report says.
+if {[catch {estimate_parasitics -global_routing} message]} {
+  puts "global-route parasitics unavailable ($message), placement estimates used"
+  estimate_parasitics -placement
+}
+report_stage_timing $reports/groute_timing.txt
+puts [exec head -30 $reports/groute_timing.txt]
+
+sta::redirect_file_begin $reports/groute_area.txt
+report_design_area
+report_cell_usage
+sta::redirect_file_end
+
+# congestion picture
+set die [$block getDieArea]
+set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
+save_image -area $area -resolution 0.2 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  -display_option {{Heat Maps/Routing Congestion} true} $reports/congestion.png
