@@ -5,6 +5,15 @@ source flow/stage_procs.tcl
 
 set block [ord::get_db_block]
 
+# net names
+# A net named like an instance (the fanout trees of placement name both alike) is
+# misread when the SPEF comes back (STA-1670), so it takes a suffix first.
+foreach net [$block getNets] {
+  if {[$block findInst [$net getName]] ne "NULL"} {
+    $net rename "[$net getName]_net"
+  }
+}
+
 # extracted parasitics
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules

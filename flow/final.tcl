@@ -22,7 +22,7 @@ set die [$block getDieArea]
 set area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {$value / double($dbu)}}]
 save_image -area $area -resolution 0.2 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-  -display_option {Instances/Physical/Fill cell false} $reports/final.png
+  -display_option {{Instances/Physical/Fill cell} false} $reports/final.png
 
 sta::redirect_file_begin $reports/final_area.txt
 report_design_area
