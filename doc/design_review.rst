@@ -112,24 +112,31 @@ Noted without a failing case
      - Answer
      - Covered by
    * - About 1,300 macro inputs need 50 ps of hold at every corner.
-     - Macro clock pins balanced against the bank registers, room for
-       buffers in the channels.
-     - first clock tree run (not yet run)
+     - Each macro clock pin is joined to the tree a stage above its earliest
+       bank register, so no hold buffer sits at a macro input. The banks'
+       read registers then miss hold by up to 166 ps, because their gated
+       tree arrives later, and that miss is open.
+     - ``runs/cts_01.rst``, ``runs/signoff_01.rst``
    * - Reserved M7 tracks counted from the die origin.
-     - Die width a multiple of 0.192 um, every third track blocked.
-     - floorplan check in CI
+     - Die width a multiple of 0.192 um, every third track taken out of the
+       grid and blocked for the detailed router. No routed M7 shape lies on a
+       reserved track.
+     - floorplan check in CI, layout check on the routed database
    * - The scan swap widens flops.
      - The slice script places the flops after the swap.
      - placement run record
    * - Chain-end flops become port registers through ``scan_out``.
-     - Checked by the port skew rule at the first full pass.
-     - first full sign-off pass (not yet run)
+     - In ``func`` every register is a port register through ``scan_en``,
+       and the port skew rule fails at 218 ps against 58.8 ps. In ``shift``
+       the 410 port registers pass.
+     - ``runs/signoff_01.rst``
    * - The prior gradient is not moved to a new linearization point.
      - See the second review, case 1.
      - ``test=prior``
    * - Static IR drop needs logic power.
-     - Measured at the first power run.
-     - first full sign-off pass (not yet run)
+     - 78.1 mW on the workload at TT gives 0.96% on VDD and 1.01% on VSS,
+       an estimate because the macro power is the stated figure.
+     - ``runs/signoff_01.rst``
 
 Second review
 -------------

@@ -17,11 +17,24 @@ place-01     e5146f3  placement   -261.3    -728,069    -14.8      not run  n/a 
 place-02     e5146f3  placement   +6.6      0           -14.7      not run  n/a   22,432       76,710
 synth-02     e5146f3  synthesis   n/a       n/a         n/a        n/a      n/a   10,521       74,588
 place-03     e5146f3  placement   +1.4      0           -14.8      0 (est.) n/a   22,936       79,342
+cts-01       e5146f3  clock tree  -29.6     -71         +5.1       not run  n/a   not recorded 93,620
+cts-02       e5146f3  clock tree  -31.0     -99         -24.2      not run  n/a   not recorded 86,482
+cts-03       e5146f3  clock tree  -15.5     -58         -1.9       not run  n/a   24,004       86,562
+groute-01    e5146f3  gl. route   stopped   stopped     stopped    no end   n/a   24,004       86,562
+groute-02    e5146f3  gl. route   -674.4    -1,022,606  -294.8     191      n/a   not recorded not recorded
+groute-03    e5146f3  gl. route   -200.4    -114,911    -206.1     285      n/a   24,089       86,991
+route-01     e5146f3  det. route  not timed not timed   not timed  285      0     24,089       86,991
+signoff-01   e5146f3  sign-off    -159.5    -97,160     -166.0     n/a      12    24,089       86,991
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
-(10,393 um2) at placement. Routing has not been run, so DRC counts do not
-exist yet, and the overflow of place-03 is the global router's estimate.
+(10,393 um2) from placement on. Cells count every instance but fill, the nine
+macros and the taps included. From the clock tree on, hold is the worst of SS
+and FF with the propagated tree. The overflow of place-03 is the global
+router's estimate, and that of route-01 is the overflow that its global route
+left. The DRC count of route-01 is the detailed router's, and that of
+signoff-01 is the sign-off deck's. route-01 was not timed by the flow, and
+signoff-01 is its sign-off timing.
 
 - ``model-01``: the schedule model before the RTL (``schedule_model.rst``).
 - ``bench-01``: the RTL against the testbench, with the cycle counts
@@ -32,6 +45,15 @@ exist yet, and the overflow of place-03 is the global router's estimate.
   ``synth-02`` and ``place-03`` are the flow of commit 37294fb as ``make ci``
   runs it, with hierarchical synthesis. The picture ``placed.png`` is from
   ``place-02``.
+
+- ``cts-01`` to ``cts-03``: the clock trees, the macro clock taps and the
+  chains walked again by clock arrival (``cts_01.rst``).
+- ``groute-01`` to ``groute-03``: the global routes, with the clock nets'
+  spacing rule and the row buffer's overflow (``groute_01.rst``), and the
+  picture ``congestion_map.png``.
+- ``route-01`` and ``signoff-01``: the routed database of commit c2ad593's
+  flow and its full sign-off run, with the own checks (``signoff_01.rst``).
+  The picture ``routed.png`` is from ``route-01``.
 
 ``.ci/run`` on a clean clone of commit 37294fb, with an empty HOME, took
 about 24 minutes and ended ``4 passed, 0 failed``. Its placement repeated

@@ -42,7 +42,7 @@ runs and `runs/signoff_01.rst` the sign-off run.
 | Equivalence, gate simulation | proved, passing | proved, 22 of 22 runs pass | signoff-01 |
 | Solve, full window | 28,000 cycles | 24,927 | bench-01, model-01 |
 | Marginalization | 12,000 cycles | 11,000 | bench-01, model-01 |
-| Placed cells | about 52,000 | 86,982 with 5,372 taps (74,588 synthesized) | route-01, synth-02 |
+| Placed cells | about 52,000 | 86,991 with 5,372 taps and the 9 macros (74,588 synthesized) | route-01, synth-02 |
 | Starting utilization | 52% | 52.0% (frozen outline) | place-03 |
 | Outline | 1.4:1 | die 239.424 x 171.720 um, core 237.222 x 169.560 um (1.399) | place-03 |
 | Scan chains | 8, within 5% | 8 of 1,974 flops, flushed in simulation | route-01 |
@@ -82,7 +82,7 @@ Open (the misses with a figure are rows of `signoff/pending`):
 - slew on 283 pins, mostly bank read data and the row buffer nets,
 - 12 DRC markers of V7.M7.EN.1 near the south edge,
 - the ECO stage, which has not run on the routed database yet,
-- the area: 86,982 placed cells against about 52,000 (`runs/synth_01.rst`),
+- the area: 86,991 placed cells against about 52,000 (`runs/synth_01.rst`),
 - five surviving mutants, shown unreachable by probes but not proved
   (`runs/bench_01.rst`).
 
