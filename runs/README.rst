@@ -25,6 +25,7 @@ groute-02    e5146f3  gl. route   -674.4    -1,022,606  -294.8     191      n/a 
 groute-03    e5146f3  gl. route   -200.4    -114,911    -206.1     285      n/a   24,089       86,991
 route-01     e5146f3  det. route  not timed not timed   not timed  285      0     24,089       86,991
 signoff-01   e5146f3  sign-off    -159.5    -97,160     -166.0     n/a      12    24,089       86,991
+eco-01       e5146f3  ECO         stopped   stopped     -108.1     n/a      4.4 M not recorded not recorded
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -51,10 +52,16 @@ signoff-01 is its sign-off timing.
 - ``groute-01`` to ``groute-03``: the global routes, with the clock nets'
   spacing rule and the row buffer's overflow (``groute_01.rst``), and the
   picture ``congestion_map.png``.
-- ``route-01`` and ``signoff-01``: the routed database of commit c2ad593's
-  flow and its full sign-off run, with the own checks (``signoff_01.rst``).
+- ``route-01``, ``signoff-01`` and ``eco-01``: the routed database of commit
+  c2ad593's flow, its full sign-off run with the own checks, and the first
+  ECO round, which was stopped (``signoff_01.rst``).
   The picture ``routed.png`` is from ``route-01``.
 
 ``.ci/run`` on a clean clone of commit 37294fb, with an empty HOME, took
 about 24 minutes and ended ``4 passed, 0 failed``. Its placement repeated
 place-03 exactly (+1.4 ps, 79,342 cells), and the floorplan check passed.
+
+``.ci/run`` on a clean clone of commit c7a4461, with an empty HOME, took
+about 31 minutes beside the ECO run and ended ``4 passed, 0 failed``, now
+with coverage. Its placement repeated place-03 with the fixed outline (+1.4
+ps, 79,342 cells).

@@ -93,13 +93,30 @@ Check                     Result                                                
 ========================= ======================================================= ===============
 scan shift simulation     8 chains of 1,974 flops, 129 bits each, 0 mismatches    SE tied low, SI moved: both fail
 four-state reset          RTL and gates: 0 unknown control outputs in 500 cycles  missing reset: fails
-layout check              outline, utilization 59.9%, SLVT 0%, slices 0 of 8,017  run on cts.odb and placed.odb
+layout check              outline, utilization 59.9%, SLVT 0%, slices 0 of 8,017  seven faults: each fails
                           moved, 0 M7 shapes on reserved tracks, pins, macros,
                           register clock spread 274 ps at SS, 231 ps at FF
 view check                LEF, SS and FF models, SPEF, SDC by mode                ten bad inputs: all fail
 ========================= ======================================================= ===============
 
-The layout check's planted faults ran on the placed and clock-tree
-databases, not on this final one. Its macro clock item bounds a macro clock
+The layout check's seven planted faults (outline, macro clock, SLVT, slice
+site, M7 track, pin and macro) each failed their item on this final
+database. Its macro clock item bounds a macro clock
 against the mean of its bank's registers and passed, while sign-off found
 the read registers' hold missed, so that bound does not cover the read side.
+
+eco-01
+------
+
+After ``signoff-01`` the ECO stage ran once on ``route-01``. Its own
+extraction read the same hold miss as sign-off (505 endpoints, -166.0 ps),
+and hold repair stopped short of the margin::
+
+    final |       0 |      95 |            0 |    +0.5% | -108.073 | -4265.265 | u_bank_w3/rd_data[84]$_DFF_P_/D
+    [WARNING RSZ-0064] Unable to repair all hold checks within margin.
+    eco: 1490 cells added, 2420 nets rerouted
+
+The script counted 1,490 cells as new against 95 hold buffers, and its
+detailed route ended the first pass with 4,392,819 violations, so the run
+was stopped and no ECO database exists. Both point at the script's
+bookkeeping of changed cells and nets, which is not found yet.

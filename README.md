@@ -81,7 +81,8 @@ Open (the misses with a figure are rows of `signoff/pending`):
   branches need balancing within 58.8 ps,
 - slew on 283 pins, mostly bank read data and the row buffer nets,
 - 12 DRC markers of V7.M7.EN.1 near the south edge,
-- the ECO stage, which has not run on the routed database yet,
+- the ECO stage: its one run (`eco-01`) repaired hold only to -108 ps and
+  its detailed route diverged, so no ECO database exists yet,
 - the area: 86,991 placed cells against about 52,000 (`runs/synth_01.rst`),
 - five surviving mutants, shown unreachable by probes but not proved
   (`runs/bench_01.rst`).
