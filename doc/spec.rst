@@ -409,12 +409,13 @@ Clocking and test
 One clock tree serves the flops, the clock gates and the nine macros. Every
 register group with a load enable sits behind ``fls_clock_gate``, whose test
 enable is ``scan_en``. The macros' clock pins are kept off the tree while it is
-built and then joined to it one stage above the leaf net of their own bank
-registers, at the input of the registers' clock gate or at the buffer that
-drives their leaf net. A macro thus sees its clock one stage before its bank
-registers, which adds that stage's delay to the 50 ps hold at its inputs, while
-setup at those inputs has hundreds of picoseconds to spare. The block has no synchronizer because it has one clock
-and a synchronous reset. Scan uses eight chains of equal length within 5%,
+built and then joined to it one stage above the leaf net of their earliest
+bank register, at the input of that register's clock gate or at the buffer
+that drives its leaf net. A macro thus sees its clock one stage before its bank
+registers, so the data at its inputs meets the 50 ps hold with that stage's
+delay to spare, while setup at those inputs has hundreds of picoseconds to
+spare. The block has no synchronizer because it has one clock and a
+synchronous reset. Scan uses eight chains of equal length within 5%,
 stitched by placement by the project's own script after the flops are swapped
 to ``SDFH`` scan flops. The scan ports exist in the RTL with ``scan_out`` tied
 low until the chains are stitched. While ``scan_en`` is high every macro

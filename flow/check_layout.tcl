@@ -169,11 +169,17 @@ item 0 "database" {
     }
     m7 {
       # a wire on a reserved track, a wrong-way wire across one, and a patch over one
+      # The shapes join the wire of irq_done, because a wire that reaches no terminal
+      # would give the SPEF an empty connection section, which the reader refuses.
       set bus [camera_bus $block]
       lassign $bus first pitch
-      set net [odb::dbNet_create $block broken_camera_bus]
+      set net [[$block findBTerm irq_done] getNet]
       set encoder [odb::dbWireEncoder]
-      $encoder begin [odb::dbWire_create $net]
+      if {[$net getWire] eq "NULL"} {
+        $encoder begin [odb::dbWire_create $net]
+      } else {
+        $encoder append [$net getWire]
+      }
       $encoder newPath $m7 ROUTED
       $encoder addPoint [expr {$first + 600 * $pitch}] [expr {20 * $dbu}]
       $encoder addPoint [expr {$first + 600 * $pitch}] [expr {30 * $dbu}]
