@@ -19,6 +19,15 @@ BENCH = Path(__file__).resolve().parent / "reset_x_tb.sv"
 SUMMARY = re.compile(r"reset cycles (\d+), idle cycles (\d+), samples (\d+), "
                      r"samples with an unknown control output (\d+)$")
 
+# Icarus 13 takes a variable index only in the last select of a packed array,
+# so the word reads of the row buffer are simulated as a shift of the whole
+# word. the copy is proved equal to the file that it replaces before it is used.
+ICARUS_REWRITES = {
+    "fls_row_buffer.sv": (re.compile(r"\bentry\[(\d)\]\[w\]\[l\]"), r"32'(entry[\1][w] >> (32 * l))",
+                          "entry[h][w][l] read as 32'(entry[h][w] >> (32 * l))"),
+}
+PROVEN = re.compile(r"Of those cells (\d+) are proven and 0 are unproven")
+
 
 def rtl_files():
     design = json.loads((ROOT / "design.json").read_text())
@@ -43,6 +52,49 @@ def break_rtl(files, folder):
     if edited != 1:
         raise CheckError("cannot find the reset of m_axis_tlast in fls_egress.sv")
     return copies
+
+
+def icarus_copy(files, folder):
+    folder.mkdir(parents=True, exist_ok=True)
+    sources = []
+    for path in files:
+        if path.name not in ICARUS_REWRITES:
+            sources.append(path)
+            continue
+        pattern, replacement, description = ICARUS_REWRITES[path.name]
+        text, count = pattern.subn(replacement, path.read_text())
+        if count == 0:
+            sources.append(path)
+            continue
+        copy = folder / path.name
+        copy.write_text(text)
+        print(f"rtl: simulation copy of {path.name}, {count} times {description}")
+        prove_copy(files, path, copy, folder)
+        sources.append(copy)
+    return sources
+
+
+def prove_copy(files, original, copy, folder):
+    module = original.stem
+    others = [path for path in files if path != original] + MACRO_MODELS
+    lines = []
+    for name, source in (("gold", original), ("gate", copy)):
+        lines += [f"read_slang {' '.join(str(path) for path in [*others, source])} --top {module}",
+                  "proc", "flatten", "async2sync", "opt -fast",
+                  f"rename {module} {name}", f"design -stash {name}"]
+    lines += ["design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
+              "equiv_make gold gate equiv", "hierarchy -top equiv", "equiv_struct", "equiv_simple",
+              "equiv_induct", "equiv_status -assert"]
+    script = folder / f"{module}_equiv.ys"
+    script.write_text("\n".join(lines) + "\n")
+    log = folder / f"{module}_equiv.log"
+    started = time.time()
+    run_logged([tool("yosys"), "-q", "-l", log, script], folder / f"{module}_equiv_run.log", 600)
+    proven = PROVEN.search(log.read_text())
+    if proven is None:
+        raise CheckError(f"no equivalence result for {copy.name}, see {log}")
+    print(f"rtl: copy of {original.name} proved equal to {original} by yosys, "
+          f"{proven.group(1)} equivalence points, {time.time() - started:.0f} s")
 
 
 def simulate(name, sources, work, args):
@@ -96,7 +148,11 @@ def main():
         if args.broken:
             files = break_rtl(files, work / "broken_rtl")
             print("broken copy: m_axis_tlast has no reset")
-        results["rtl"] = simulate("rtl", [*files, *MACRO_MODELS], work, args)
+        sources = icarus_copy(files, work / "icarus_rtl")
+        copies = [path.name for path in sources if path not in files]
+        print(f"rtl: {len(sources) - len(copies)} files as design.json lists them, "
+              f"simulation copies of {', '.join(copies) or 'none'} and the models in tb/macros")
+        results["rtl"] = simulate("rtl", [*sources, *MACRO_MODELS], work, args)
 
         if args.netlist is not None or args.odb is not None:
             if args.odb is not None:
