@@ -13,14 +13,25 @@ foreach net [$block getNets] {
     $net rename "[$net getName]_net"
   }
 }
+write_db $build/eco_input.odb
 
-# extracted parasitics
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_before.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco_before.spef
+# extracted parasitics, in a session of their own
+# extract_parasitics leaves the routed wires in a state that the detailed router
+# reads as broken (checkConnectivity break and pins not visited on untouched nets,
+# then a crash), so the database that the ECO routes is never extracted in memory.
+proc extract_apart {odb spef} {
+  global build
+  set ::env(EXTRACT_DB) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec openroad -no_init -no_splash -exit -threads $::env(NUM_CORES) \
+    -log $build/logs/[file rootname [file tail $spef]].log flow/extract.tcl >@ stdout 2>@ stderr
+  foreach corner {ss ff} {
+    read_spef -corner $corner $spef
+  }
 }
+
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
+extract_apart $build/eco_input.odb $build/eco_before.spef
 report_stage_timing $reports/eco_before.txt
 
 # cells before the repair
@@ -88,13 +99,9 @@ if {![design_is_routed]} {
   error "the design has unrouted nets after the eco"
 }
 
+write_stage eco
+
 # timing after the repair
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/eco_after.spef
-foreach corner {ss ff} {
-  read_spef -corner $corner $build/eco_after.spef
-}
+extract_apart $build/eco.odb $build/eco_after.spef
 report_stage_timing $reports/eco_after.txt
 puts [exec head -30 $reports/eco_after.txt]
-
-write_stage eco

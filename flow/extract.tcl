@@ -1,0 +1,5 @@
+source flow/common.tcl
+read_db $::env(EXTRACT_DB)
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(EXTRACT_SPEF)
