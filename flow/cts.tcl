@@ -151,6 +151,81 @@ close $report
 puts [exec cat $reports/cts_macro_clocks.txt]
 
 source flow/restitch.tcl
+
+# long clock leaves split between copies of their buffer
+# The builder clusters sinks only on nets of 200 sinks or more, so a small gated
+# branch can end in a leaf net whose registers lie 135 um apart, and its far pins
+# then break the clock slew limit after routing. Its sinks are grouped along the
+# net's longer side, and each further group gets a copy of the leaf buffer on the
+# same input, placed at the group's centre, so that no register gains a stage. The
+# split comes after the chains are walked again, so that they follow the leaves as
+# the builder made them.
+proc split_long_leaves {limit} {
+  set block [ord::get_db_block]
+  set split 0
+  set copies 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {([[$iterm getMTerm] getSigType] eq "CLOCK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]])
+                || [string match clkload* [[$iterm getInst] getName]]} {
+        lappend sinks $iterm
+      } else {
+        set sinks {}
+        break
+      }
+    }
+    if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
+      continue
+    }
+    set points [lmap iterm $sinks {lrange [$iterm getAvgXY] 1 2}]
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
+    if {$width + $height <= $limit} {
+      continue
+    }
+    set groups [expr {int(ceil(($width + $height) / $limit))}]
+    set axis [expr {$width >= $height ? 0 : 1}]
+    set order [lsort -integer -index [expr {$axis + 1}] [lmap iterm $sinks point $points {list $iterm {*}$point}]]
+    set size [expr {int(ceil([llength $order] / double($groups)))}]
+    set input [[$driver findITerm A] getNet]
+    for {set group 0} {$group * $size < [llength $order]} {incr group} {
+      set members [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+      set cx [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
+      set cy [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
+      if {$group == 0} {
+        $driver setLocation $cx $cy
+        continue
+      }
+      set name "[$driver getName]_split$group"
+      set copy [odb::dbInst_create $block [$driver getMaster] $name]
+      $copy setLocation $cx $cy
+      $copy setPlacementStatus PLACED
+      [$copy findITerm A] connect $input
+      set leaf [odb::dbNet_create $block "[$net getName]_split$group"]
+      $leaf setSigType CLOCK
+      [$copy findITerm Y] connect $leaf
+      foreach member $members {
+        set iterm [lindex $member 0]
+        $iterm disconnect
+        $iterm connect $leaf
+      }
+      incr copies
+    }
+    incr split
+  }
+  puts "clock leaves split: $split, with $copies buffer copies"
+}
+
+split_long_leaves 40
 detailed_placement
 restore_slice_flops
 estimate_parasitics -placement
