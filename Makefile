@@ -100,7 +100,7 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(SHIFT_SDC_FILE) flow/groute.tcl flow/sta
 $(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
 	$(call TIMED,route) $(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(SHIFT_SDC_FILE) flow/eco.tcl flow/extract.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
+$(BUILD)/eco.odb: $(BUILD)/route.odb $(SHIFT_SDC_FILE) flow/eco.tcl flow/extract.tcl flow/macro_clocks.tcl flow/check_common.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
 	$(call TIMED,eco) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
 
 # The final database comes from the ECO stage. FINAL_FROM=route takes the routed

@@ -236,3 +236,27 @@ proc utilization_tolerance {core_width core_height} {
   global site_width_um row_height_um
   return [expr {0.52 * ($site_width_um / $core_width + $row_height_um / $core_height)}]
 }
+
+# clock arrival at a pin by corner
+# The path tags at a pin name their corner, and nothing else in Tcl tells them apart.
+proc latencies {pin} {
+  set result [dict create]
+  set vertex [lindex [sta::Pin_vertices $pin] 0]
+  set paths [$vertex path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    set tag [$path tag]
+    lassign $tag index scene transition clock edge
+    if {$scene ni {ss ff} || $transition ne "^max"} {
+      error "unparsed path tag at [get_full_name $pin]: $tag"
+    }
+    if {$clock eq "clk" && $edge eq "^" && [string match "*(clock prop)*" $tag]} {
+      set arrival [expr {[$path arrival] * 1e12}]
+      if {![dict exists $result $scene] || $arrival > [dict get $result $scene]} {
+        dict set result $scene $arrival
+      }
+    }
+  }
+  $paths finish
+  return $result
+}

@@ -502,30 +502,6 @@ item 6 "pin edges and macro orientation" {
   verdict [expr {[llength $staging] == 2 && [llength $strays] == 0}] "staging macros R0 west of the banks with their pins facing west $strays"
 }
 
-# clock arrival at a pin by corner
-# The path tags at a pin name their corner, and nothing else in Tcl tells them apart.
-proc latencies {pin} {
-  set result [dict create]
-  set vertex [lindex [sta::Pin_vertices $pin] 0]
-  set paths [$vertex path_iterator rise max]
-  while {[$paths has_next]} {
-    set path [$paths next]
-    set tag [$path tag]
-    lassign $tag index scene transition clock edge
-    if {$scene ni {ss ff} || $transition ne "^max"} {
-      error "unparsed path tag at [get_full_name $pin]: $tag"
-    }
-    if {$clock eq "clk" && $edge eq "^" && [string match "*(clock prop)*" $tag]} {
-      set arrival [expr {[$path arrival] * 1e12}]
-      if {![dict exists $result $scene] || $arrival > [dict get $result $scene]} {
-        dict set result $scene $arrival
-      }
-    }
-  }
-  $paths finish
-  return $result
-}
-
 # The clock item runs last, because extraction drops the router's patches that item 5 reads.
 item 2 "clock latency at the macros" {
   set_propagated_clock [all_clocks]

@@ -45,6 +45,8 @@ foreach inst [$block getInsts] {
 # Cells that were there before are locked around legalisation, so that only new
 # and resized cells move.
 global_route -start_incremental
+source flow/macro_clocks.tcl
+set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
 repair_design -slew_margin 10 -cap_margin 5
 repair_setup -repair_tns 100
 repair_hold_both_modes 5
@@ -74,6 +76,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $rewired {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
