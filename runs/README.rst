@@ -52,6 +52,12 @@ groute-10    e94981d  gl. route   -6.6      -8          -27.7      0        n/a 
 route-03     e94981d  det. route  not timed not timed   not timed  0        0     not recorded 82,061
 eco-02       e94981d  ECO         -22.5     -112        -24.0      n/a      failed not recorded not recorded
 signoff-03   e94981d  sign-off    -22.5     -112        -24.0      n/a      0     23,065       76,753
+place-09     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,750       70,857
+cts-09       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   22,954       79,521
+cts-10       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   22,972       79,620
+cts-11       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   23,015       79,872
+groute-11    e94981d  gl. route   -5.1      -5          -29.0      0        n/a   23,213       81,980
+groute-12    e94981d  gl. route   -40.9     -69         -28.0      0        n/a   23,202       81,817
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -138,4 +144,11 @@ minutes beside a global route and ended ``4 passed, 0 failed``.
 ``.ci/run`` on a clean clone of commit 311e717, with an empty HOME, took 33
 minutes beside the own checks of ``signoff-03`` and ended ``4 passed, 0
 failed``.
+
+- ``place-09`` to ``groute-12``: a clean clone of commit 5d28c0f, 8 threads
+  (``cts_03.rst``). ``place-09`` and ``cts-09`` repeat ``place-08`` and
+  ``cts-08`` exactly. ``cts-10`` and ``cts-11`` split the long clock leaves
+  after the scan chain walk, at 40 um and 25 um; ``groute-11`` routes
+  ``cts-09`` and ``groute-12`` routes ``cts-10``, which the flow keeps
+  (commit 9fddba8).
 
