@@ -2,6 +2,7 @@ source flow/common.tcl
 set ::clock_tree_built 1
 read_stage route
 source flow/stage_procs.tcl
+source flow/macro_clocks.tcl
 
 set block [ord::get_db_block]
 
@@ -19,6 +20,7 @@ write_db $build/eco_input.odb
 # extract_parasitics leaves the routed wires in a state that the detailed router
 # reads as broken (checkConnectivity break and pins not visited on untouched nets,
 # then a crash), so the database that the ECO routes is never extracted in memory.
+# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
 proc extract_apart {odb spef} {
   global build
   set ::env(EXTRACT_DB) $odb
@@ -30,80 +32,106 @@ proc extract_apart {odb spef} {
   }
 }
 
-# ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-extract_apart $build/eco_input.odb $build/eco_before.spef
-report_stage_timing $reports/eco_before.txt
-
-# cells before the repair
-set locked {}
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# repair on extracted parasitics: slew, capacitance and fanout, then setup, then hold
-# Cells that were there before are locked around legalisation, so that only new
-# and resized cells move.
-global_route -start_incremental
-source flow/macro_clocks.tcl
-set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
-repair_design -slew_margin 10 -cap_margin 5
-repair_setup -repair_tns 100
-repair_hold_both_modes 5
-restore_slice_flops
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# slice flops kept as they are
+# A repair that upsizes a slice flop is undone by restore_slice_flops after the
+# repair has judged its paths, which cost eco-03 a setup fix (an SLVT flop came
+# back as LVT, -50.9 ps after routing). In the ECO they are left alone.
+proc hold_slice_flops {flag} {
+  global reports block
+  set sites [open $reports/slice_sites.txt]
+  while {[gets $sites line] >= 0} {
+    [$block findInst [lindex [split $line " "] 0]] setDoNotTouch $flag
   }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+  close $sites
 }
 
-# nets of new, resized or moved cells lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+# one round of repair and incremental route
+# A repair judges the nets that it creates without parasitics, so its figures are
+# hopeful until the nets are routed. A second round on freshly extracted parasitics
+# mends what the first one misjudged.
+proc eco_round {round input} {
+  global block build reports
+  extract_apart $input $build/eco_round${round}.spef
+  report_stage_timing $reports/eco_round${round}_before.txt
+  puts [exec head -4 $reports/eco_round${round}_before.txt]
+
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+
+  # repair: macro clocks, slew, capacitance and fanout, then setup, then hold
+  # Cells that were there before are locked around legalisation, so that only new
+  # and resized cells move.
+  global_route -start_incremental
+  set rewired {}
+  if {$round == 1} {
+    set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
+  }
+  hold_slice_flops 1
+  repair_design -slew_margin 20 -cap_margin 10
+  repair_setup -repair_tns 100
+  repair_hold_both_modes 10
+  hold_slice_flops 0
+  restore_slice_flops
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
-}
-foreach net $rewired {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
   }
-}
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
 
-if {[dict size $touched] > 0} {
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
-    -drc_report_iter_step 5 -or_seed 42 -verbose 1
+  # nets of new, resized or moved cells lose their wires
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net $rewired {
+    dict set touched [$net getName] $net
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+
+  if {[dict size $touched] > 0} {
+    detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
+      -drc_report_iter_step 5 -or_seed 42 -verbose 1
+  }
+
+  # antennas of the rerouted nets
+  if {[repair_antennas]} {
+    detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
+      -drc_report_iter_step 5 -or_seed 42 -verbose 1
+  }
+  check_antennas -report_file $reports/eco_antennas.txt
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after eco round $round"
+  }
+  write_db $build/eco_round${round}.odb
 }
 
-# antennas of the rerouted nets
-if {[repair_antennas]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
-    -drc_report_iter_step 5 -or_seed 42 -verbose 1
-}
-check_antennas -report_file $reports/eco_antennas.txt
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the eco"
-}
-
+eco_round 1 $build/eco_input.odb
+eco_round 2 $build/eco_round1.odb
 write_stage eco
 
 # timing after the repair
