@@ -32,17 +32,35 @@ proc extract_apart {odb spef} {
   }
 }
 
-# slice flops kept as they are
+# flop sizes kept as they are
 # A repair that upsizes a slice flop is undone by restore_slice_flops after the
 # repair has judged its paths, which cost eco-03 a setup fix (an SLVT flop came
-# back as LVT, -50.9 ps after routing). In the ECO they are left alone.
-proc hold_slice_flops {flag} {
-  global reports block
-  set sites [open $reports/slice_sites.txt]
-  while {[gets $sites line] >= 0} {
-    [$block findInst [lindex [split $line " "] 0]] setDoNotTouch $flag
+# back as LVT, -50.9 ps after routing). The larger scan flops are barred while the
+# ECO repairs, so that flops change only flavour. A dont_touch on the flops would
+# also stop buffers ahead of their pins (RSZ-3006).
+set held_sizes {}
+proc fix_flop_sizes {flag} {
+  if {$flag} {
+    set ::held_sizes {SDFHx2_* SDFHx3_* SDFHx4_*}
+    set_dont_use $::held_sizes
+  } else {
+    unset_dont_use $::held_sizes
+    set ::held_sizes {}
+    set_dont_use $::dont_use
+    set_dont_use $::slvt_cells
   }
-  close $sites
+}
+
+# setup repair as in the other stages, with the flop sizes still held
+proc repair_setup {args} {
+  unset_dont_use $::slvt_cells
+  set_dont_use $::dont_use
+  if {[llength $::held_sizes] > 0} {
+    set_dont_use $::held_sizes
+  }
+  repair_timing -setup {*}$args
+  set_dont_use $::slvt_cells
+  puts "SLVT cells after setup repair: [slvt_count]"
 }
 
 # one round of repair and incremental route
@@ -68,11 +86,11 @@ proc eco_round {round input} {
   if {$round == 1} {
     set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
   }
-  hold_slice_flops 1
+  fix_flop_sizes 1
   repair_design -slew_margin 20 -cap_margin 10
   repair_setup -repair_tns 100
   repair_hold_both_modes 10
-  hold_slice_flops 0
+  fix_flop_sizes 0
   restore_slice_flops
   set locked {}
   foreach inst [$block getInsts] {
