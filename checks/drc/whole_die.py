@@ -1,0 +1,532 @@
+#!/usr/bin/env python3
+import argparse
+import collections
+import hashlib
+import html
+import json
+import os
+import re
+import shutil
+import signal
+import subprocess
+import sys
+import time
+import tomllib
+import traceback
+import xml.etree.ElementTree as ElementTree
+from pathlib import Path
+
+sys.dont_write_bytecode = True
+
+ROOT = Path(__file__).resolve().parents[2]
+FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+DECK = FLOW_HOME / "platforms" / "asap7" / "drc" / "asap7.lydrc"
+STOCK = Path("checks/drc/stock_rules.toml")
+THREADS = 4
+TILE_UM = 20
+
+# GATE.AUX.2 sizes every gate 1 mm up and down and ACTIVE.AUX.3 looks for
+# notches up to 1 mm wide. Tiled, that range becomes the tile border, so every
+# tile reads the whole die, and on the block neither rule finished in seven
+# minutes. Flat, they take about two minutes together, so they run in a pass of
+# their own.
+FLAT_RULES = {
+    "GATE.AUX.2": "its 1 mm vertical sizing makes every tile read every gate of the die",
+    "ACTIVE.AUX.3": "its 1 mm notch range makes every tile read every active shape of the die",
+}
+PASSES = (
+    ("main", "tiles", lambda key: key not in FLAT_RULES),
+    ("flat", "flat", lambda key: key in FLAT_RULES),
+)
+
+# The deck sizes every MOS active by 30 um, keeps the merged regions that touch
+# no tap and sizes them back. On the block, the first of its two statements took
+# 53 minutes flat and did not finish in 48 minutes in tiles, so each MOS active
+# is held to the taps sized by 30 um instead, which takes about two minutes. A
+# region that the deck flags has no tap within 30 um of any of its devices, so
+# this form flags every device that the deck would.
+REWRITES = {
+    "ACTIVE.LUP.1": (re.compile(r"^\((.*)\)\.sized\(30\.um\)\.not_interacting\((.*)\)"
+                                r"\.size\(-30\.um\)(\.output\(.*)$"),
+                     r"(\1).not_interacting((\2).sized(30.um))\3", 2,
+                     "runs as a check of each MOS active against the taps sized by 30 um, "
+                     "because the deck's merge of the whole die sized by 30 um takes hours"),
+}
+
+# planted fault: two M3 wires 10 nm apart, below the 18 nm of M3.S.1. The deck
+# drops spacing markers that touch an edge of 36 nm or less, so both wires are
+# 48 nm wide.
+PLANTED_RULE = "M3.S.1"
+PLANTED_WIDTH_UM = 0.048
+PLANTED_LENGTH_UM = 0.2
+PLANTED_GAP_UM = 0.010
+PLANTED_CLEARANCE_UM = 0.1
+M3 = (30, 0)
+M3_NEIGHBOURS = ((25, 0), (30, 0), (35, 0))
+
+OUTPUT = re.compile(r'\.output\("((?:[^"\\]|\\.)*)"\s*(,?)\s*(?:"((?:[^"\\]|\\.)*)")?')
+ASSIGNED = re.compile(r"^\(?\s*(\w+)\s*(?:,\s*(\w+)\s*\))?\s*=[^=]")
+
+
+class CheckError(Exception):
+    pass
+
+
+def shown(path):
+    path = Path(path)
+    return path.relative_to(ROOT) if path.is_relative_to(ROOT) else path
+
+
+def sha256(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+def read_raw(path):
+    with open(path, newline="") as handle:
+        return handle.read()
+
+
+def rule_key(name, description):
+    # the deck names M1.S.2 "  " and runs some names into their descriptions,
+    # so those rules are known by the name that their description opens with
+    text = name.strip()
+    if text and " " not in text:
+        return text
+    text = (text or description or "").split(" : ")[0].strip()
+    half = len(text) // 2
+    if len(text) % 2 == 0 and text[:half] == text[half:]:
+        text = text[:half]
+    return text
+
+
+def deck_rules(line):
+    rules = []
+    for match in OUTPUT.finditer(line):
+        name, comma, description = match.group(1), match.group(2), match.group(3) or ""
+        if not comma:
+            name, description = name + description, ""
+        rules.append((name, rule_key(name, description)))
+    return rules
+
+
+def set_line(lines, text, replacement):
+    found = [k for k, line in enumerate(lines) if line.rstrip("\r") == text]
+    if len(found) != 1:
+        raise CheckError(f"the deck has {len(found)} lines '{text}' where 1 was expected; "
+                         f"its run options have changed")
+    k = found[0]
+    lines[k] = replacement + ("\r" if lines[k].endswith("\r") else "")
+
+
+def write_pass_deck(deck_text, mode, selected, target):
+    lines = deck_text.split("\n")
+    plain = [line.rstrip("\r") for line in lines]
+    start = plain.index('info("DRC section")') if 'info("DRC section")' in plain else None
+    grid = plain.index("if OFFGRID") if "if OFFGRID" in plain else None
+    end = plain.index("</text>") if "</text>" in plain else None
+    if start is None or grid is None or end is None or not start < grid < end:
+        raise CheckError("the deck's sections are not where they were")
+    if "OFFGRID = false" not in plain:
+        raise CheckError("the deck's grid section is no longer off")
+
+    set_line(lines, "threads(8)", f"threads({THREADS})")
+    set_line(lines, "verbose(true)", "verbose(true); profile(12)")
+    if mode == "tiles":
+        set_line(lines, "tiles(1000.um)", f"tiles({TILE_UM}.um)")
+        set_line(lines, "deep", "# deep")
+    else:
+        set_line(lines, "tiles(1000.um)", "# tiles(1000.um)")
+        set_line(lines, "tile_borders(1.um)", "# tile_borders(1.um)")
+        set_line(lines, "deep", "flat")
+
+    names = {}
+    assigned = set()
+    kept_body = []
+    rewritten = {key: 0 for key in REWRITES}
+    for k in range(start + 1, grid):
+        text = plain[k]
+        if text.lstrip().startswith("#"):
+            continue
+        match = ASSIGNED.match(text)
+        if match:
+            assigned.update(name for name in match.groups() if name)
+        rules = deck_rules(text)
+        if not rules:
+            continue
+        keys = {key for _, key in rules}
+        if all(selected(key) for key in keys):
+            for key in keys & set(REWRITES):
+                pattern, replacement, _, _ = REWRITES[key]
+                changed, count = pattern.subn(replacement, text)
+                if count != 1:
+                    raise CheckError(f"deck line {k + 1} of {key} is not in the form that the check rewrites")
+                lines[k] = changed + ("\r" if lines[k].endswith("\r") else "")
+                rewritten[key] += 1
+            names.update(rules)
+            kept_body.append(lines[k])
+        elif any(selected(key) for key in keys):
+            raise CheckError(f"deck line {k + 1} writes rules of two passes")
+        else:
+            lines[k] = "# " + lines[k]
+    for key, (_, _, expected, _) in REWRITES.items():
+        if selected(key) and rewritten[key] != expected:
+            raise CheckError(f"the deck has {rewritten[key]} lines of {key}, the check rewrites {expected}")
+
+    if mode == "flat":
+        # the flat pass keeps only the layers and its own rules
+        for line in kept_body:
+            used = assigned & set(re.findall(r"\b\w+\b", line))
+            if used:
+                raise CheckError(f"a flat rule needs the derived layers {', '.join(sorted(used))}")
+        lines = lines[:start + 1] + kept_body + lines[end:]
+
+    target.write_text("\n".join(lines), newline="")
+    return names
+
+
+def read_layout(gds):
+    try:
+        import klayout.db as db
+    except ImportError:
+        raise CheckError("the klayout Python module is not installed")
+    layout = db.Layout()
+    try:
+        layout.read(str(gds))
+    except RuntimeError as error:
+        raise CheckError(f"cannot read {gds}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise CheckError(f"{gds} has {len(tops)} top cells")
+    return db, layout, tops[0]
+
+
+def plant_fault(gds, target):
+    db, layout, top = read_layout(gds)
+    scale = 1.0 / layout.dbu
+    width = int(round(PLANTED_WIDTH_UM * scale))
+    length = int(round(PLANTED_LENGTH_UM * scale))
+    gap = int(round(PLANTED_GAP_UM * scale))
+    clearance = int(round(PLANTED_CLEARANCE_UM * scale))
+
+    # a place for the pair, clear of M3 and its vias, nearest the die centre
+    die = top.bbox().enlarged(-int(scale), -int(scale))
+    middle = die.center()
+    centre = None
+    for half in (5, 20, None):
+        window = die if half is None else (die & db.Box(middle, middle).enlarged(int(half * scale)))
+        occupied = db.Region()
+        for number, datatype in M3_NEIGHBOURS:
+            index = layout.find_layer(number, datatype)
+            if index is not None:
+                occupied.insert(db.Region(top.begin_shapes_rec_touching(index, window)))
+        free = db.Region(window) - occupied.sized(clearance)
+        centres = free.sized(-((2 * width + gap) // 2 + 1), -(length // 2 + 1), 2)
+        if not centres.is_empty():
+            polygon = min(centres.each(), key=lambda item: item.bbox().center().sq_distance(middle))
+            centre = polygon.bbox().center()
+            if not polygon.inside(centre):
+                centre = next(polygon.each_point_hull())
+            break
+    if centre is None:
+        raise CheckError("no free place for the planted M3 wires")
+
+    x = centre.x - width - gap // 2
+    y = centre.y - length // 2
+    left = db.Box(x, y, x + width, y + length)
+    right = db.Box(x + width + gap, y, x + 2 * width + gap, y + length)
+    layer = layout.layer(*M3)
+    top.shapes(layer).insert(left)
+    top.shapes(layer).insert(right)
+    layout.write(str(target))
+    return db.DBox(left.left * layout.dbu, left.bottom * layout.dbu,
+                   right.right * layout.dbu, right.top * layout.dbu)
+
+
+def run_pass(command, log, timeout):
+    with open(log, "w") as handle:
+        handle.write(" ".join(str(part) for part in command) + "\n")
+        handle.flush()
+        process = subprocess.Popen([str(part) for part in command], cwd=ROOT, stdout=handle,
+                                   stderr=subprocess.STDOUT, start_new_session=True)
+        try:
+            status = process.wait(timeout=max(timeout, 1))
+        except subprocess.TimeoutExpired:
+            # KLayout does not stop on SIGTERM while a rule is running
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
+            raise CheckError(f"KLayout timed out after {timeout:.0f} s, see {shown(log)}")
+    if status != 0:
+        tail = "\n".join(Path(log).read_text(errors="replace").splitlines()[-15:])
+        raise CheckError(f"KLayout exited with {status}, see {shown(log)}\n{tail}")
+
+
+def unquote(path):
+    if len(path) >= 2 and path[0] == "'" and path[-1] == "'":
+        return re.sub(r"\\(.)", r"\1", path[1:-1])
+    return path
+
+
+def read_report(report, top_name):
+    if not report.exists():
+        raise CheckError(f"KLayout wrote no report {shown(report)}")
+    try:
+        tree = ElementTree.parse(report)
+    except ElementTree.ParseError as error:
+        raise CheckError(f"cannot parse {shown(report)}: {error}")
+    root = tree.getroot()
+    if root.tag != "report-database":
+        raise CheckError(f"{shown(report)} is not a report database")
+    if root.findtext("top-cell") != top_name:
+        raise CheckError(f"{shown(report)} is on cell {root.findtext('top-cell')}, not {top_name}")
+    keys = {}
+    categories = root.find("categories")
+    if categories is None:
+        raise CheckError(f"{shown(report)} has no categories")
+    for category in categories.findall("category"):
+        name = category.findtext("name") or ""
+        keys[name] = rule_key(name, category.findtext("description") or "")
+    markers = {}
+    items = root.find("items")
+    for item in (items.findall("item") if items is not None else []):
+        name = unquote(item.findtext("category") or "")
+        if name not in keys:
+            raise CheckError(f"{shown(report)} has a marker of an unknown rule '{name}'")
+        values = [value.text or "" for value in item.iter("value")]
+        markers.setdefault(keys[name], []).append((item.findtext("cell") or "", values))
+    return set(keys.values()), markers
+
+
+def slowest(log, deck_text, count=5):
+    # profile lines count from the script text, which opens on the <text> line
+    lines = deck_text.split("\n")
+    offset = next((k for k, line in enumerate(lines) if "<text>" in line), 0)
+    rows = []
+    table = False
+    for line in Path(log).read_text(errors="replace").splitlines():
+        if line.startswith("Operations by execution time"):
+            table = True
+            continue
+        if table and line.startswith("Operations by"):
+            break
+        match = re.match(r'^"([^"]+)" in: \S+:(\d+)\s+(\d+)\s+([\d.]+)', line) if table else None
+        if match:
+            number = int(match.group(2)) + offset
+            text = html.unescape(lines[number - 1].strip()) if number <= len(lines) else ""
+            rules = deck_rules(text)
+            statement = ", ".join(key for _, key in rules) if rules else text[:40]
+            rows.append((float(match.group(4)), match.group(1), statement))
+    return sorted(rows, reverse=True)[:count]
+
+
+def read_stock(path, deck_sha, plan):
+    if not path.exists():
+        raise CheckError(f"no stock rule list {shown(path)}")
+    try:
+        data = tomllib.loads(path.read_text())
+    except tomllib.TOMLDecodeError as error:
+        raise CheckError(f"cannot read {shown(path)}: {error}")
+    run = data.get("run", {})
+    if run.get("deck_sha256") != deck_sha:
+        raise CheckError(f"{shown(path)} was recorded with another deck; record it again "
+                         f"with make drc-stock")
+    if run.get("plan") != plan:
+        raise CheckError(f"{shown(path)} was recorded with the passes '{run.get('plan')}', "
+                         f"not '{plan}'; record it again with make drc-stock")
+    return data.get("rules", {})
+
+
+def write_stock(path, gds, top_name, deck_sha, plan, counts, seconds, source):
+    lines = [
+        "# generated by checks/drc/whole_die.py --record (make drc-stock) from the run below.",
+        "# The check reads it back: markers of the rules listed here are counted and do",
+        "# not fail, because a stock block breaks them too.",
+        "",
+        "[run]",
+        f"source = {json.dumps(source)}",
+        f"gds = {json.dumps(gds.name)}",
+        f'gds_sha256 = "{sha256(gds)}"',
+        f"top_cell = {json.dumps(top_name)}",
+        'deck = "$FLOW_HOME/platforms/asap7/drc/asap7.lydrc"',
+        f'deck_sha256 = "{deck_sha}"',
+        f"plan = {json.dumps(plan)}",
+        f"seconds = {seconds:.0f}",
+        "",
+        "# markers of each rule in that run",
+        "[rules]",
+    ]
+    lines += [f"{json.dumps(key)} = {counts[key]}" for key in sorted(counts)]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the platform's DRC deck on the whole die")
+    parser.add_argument("--gds", type=Path, default=Path("build/annaba_fls/final/annaba_fls.gds"))
+    parser.add_argument("--work", type=Path, default=Path("build/checks/drc_whole_die"))
+    parser.add_argument("--stock", type=Path, default=STOCK)
+    parser.add_argument("--timeout", type=int, default=10800, help="seconds for all passes together")
+    parser.add_argument("--broken", action="store_true",
+                        help=f"plant a {PLANTED_RULE} fault in a copy of the GDS, which must then fail")
+    parser.add_argument("--record", type=Path,
+                        help="write the rules that this stock block breaks to this file")
+    parser.add_argument("--source", default="", help="what made the GDS, for --record")
+    args = parser.parse_args()
+    if args.record and args.broken:
+        parser.error("--record takes a stock block, not a broken copy")
+
+    started = time.time()
+    work = ROOT / args.work
+    work.mkdir(parents=True, exist_ok=True)
+    plan = (f"main tiled {TILE_UM} um, flat {' '.join(sorted(FLAT_RULES))}, "
+            f"rewritten {' '.join(sorted(REWRITES))}, {THREADS} threads")
+    try:
+        gds = ROOT / args.gds
+        if not gds.exists():
+            raise CheckError(f"no GDS {gds}")
+        if not DECK.exists():
+            raise CheckError(f"no deck {DECK}")
+        deck_text = read_raw(DECK)
+        deck_sha = sha256(DECK)
+        stock = {} if args.record else read_stock(ROOT / args.stock, deck_sha, plan)
+        klayout = shutil.which("klayout")
+        if klayout is None:
+            raise CheckError("klayout not found on PATH")
+
+        _, layout, top = read_layout(gds)
+        box = top.dbbox()
+        print(f"gds {shown(gds)}, top cell {top.name}, {box.width():.3f} x {box.height():.3f} um")
+        planted = None
+        if args.broken:
+            if PLANTED_RULE in stock:
+                raise CheckError(f"{PLANTED_RULE} is a stock rule, so the planted fault cannot fail")
+            broken = work / f"{gds.stem}.broken.gds"
+            planted = plant_fault(gds, broken)
+            print(f"broken copy {shown(broken)}: two M3 wires {PLANTED_GAP_UM * 1000:.0f} nm apart "
+                  f"at ({planted.left:.3f}, {planted.bottom:.3f}) um")
+            gds = broken
+        print(f"deck {DECK} (sha256 {deck_sha[:12]}), run-time copies in {shown(work)}")
+
+        checked = set()
+        markers = {}
+        times = []
+        for name, mode, selected in PASSES:
+            copy = work / f"{name}.lydrc"
+            report = work / f"{name}.lyrdb"
+            log = work / f"{name}.log"
+            report.unlink(missing_ok=True)
+            expected = write_pass_deck(deck_text, mode, selected, copy)
+            remaining = args.timeout - (time.time() - started)
+            if remaining <= 0:
+                raise CheckError(f"no time left for pass {name} within {args.timeout} s")
+            pass_started = time.time()
+            run_pass([klayout, "-b", "-r", copy, "-rd", f"in_gds={gds}",
+                      "-rd", f"report_file={report}"], log, remaining)
+            seconds = time.time() - pass_started
+            found, pass_markers = read_report(report, top.name)
+            missing = set(expected.values()) - found
+            if missing:
+                raise CheckError(f"pass {name} reported no result for {', '.join(sorted(missing))}")
+            checked |= set(expected.values())
+            for key, rows in pass_markers.items():
+                markers.setdefault(key, []).extend(rows)
+            times.append((name, mode, len(set(expected.values())), seconds, slowest(log, read_raw(copy))))
+    except CheckError as error:
+        print(f"error: {error}")
+        print("DRC WHOLE DIE FAIL (the check could not run)")
+        return 2
+
+    for name, mode, count, seconds, _ in times:
+        shown_mode = f"tiles of {TILE_UM} um" if mode == "tiles" else mode
+        print(f"pass {name}: {shown_mode}, {THREADS} threads, {count} rules, {seconds:.0f} s")
+    for key, reason in FLAT_RULES.items():
+        print(f"note: {key} runs flat in a pass of its own, because {reason}")
+    for key, (_, _, _, reason) in REWRITES.items():
+        print(f"note: {key} {reason}")
+    print("note: the deck's grid rules are off, as the deck ships them (OFFGRID = false)")
+
+    counts = {key: len(rows) for key, rows in markers.items()}
+    if args.record:
+        write_stock(ROOT / args.record, ROOT / args.gds, top.name, deck_sha, plan, counts,
+                    time.time() - started, args.source)
+        print(f"{'rule':<24} {'markers':>8}")
+        for key in sorted(counts):
+            print(f"{key:<24} {counts[key]:>8}")
+        print(f"stock rule list {shown(ROOT / args.record)}: {len(counts)} rules of {len(checked)}")
+        return 0
+
+    failing = sorted(key for key in counts if key not in stock)
+    with open(work / "markers.txt", "w") as handle:
+        for key in sorted(counts):
+            for cell, values in markers[key]:
+                handle.write(f"{key} {cell} {' '.join(values)}\n")
+    print(f"{'rule':<24} {'markers':>8} {'stock':>6}")
+    for key in sorted(counts):
+        print(f"{key:<24} {counts[key]:>8} {'yes' if key in stock else 'no':>6}")
+    for key in failing:
+        for cell, values in markers[key][:5]:
+            print(f"  {key}: {' '.join(values)}")
+        census = cell_census(layout, top, markers[key])
+        print(f"  {key}: {counts[key]} markers, over " +
+              ", ".join(f"{name} {count}" for name, count in census.most_common(6)))
+    print(f"all markers are listed in {shown(work / 'markers.txt')}")
+    stock_markers = sum(counts[key] for key in counts if key in stock)
+    print(f"rules checked {len(checked)}, with markers {len(counts)}, failing {len(failing)}; "
+          f"markers {sum(counts.values())}, of them {stock_markers} on stock rules")
+    for name, _, _, _, rows in times:
+        for seconds, operation, statement in rows:
+            if seconds < 1.0:
+                continue
+            print(f"slowest in {name}: {seconds:7.1f} s of CPU  {operation} in {statement}")
+    print(f"time {time.time() - started:.0f} s of the {args.timeout} s allowed")
+
+    if planted is not None:
+        hits = [values for _, values in markers.get(PLANTED_RULE, []) if inside(values, planted)]
+        if not hits:
+            print(f"error: the planted {PLANTED_RULE} fault was not reported")
+            print("DRC WHOLE DIE FAIL (the check could not run)")
+            return 2
+        print(f"planted fault reported: {PLANTED_RULE} {' '.join(hits[0])}")
+    print("DRC WHOLE DIE FAIL" if failing else "DRC WHOLE DIE PASS")
+    return 1 if failing else 0
+
+
+def marker_box(values):
+    numbers = [float(text) for value in values for text in re.findall(r"-?\d+(?:\.\d+)?", value)]
+    if len(numbers) < 2:
+        return None
+    xs, ys = numbers[0::2], numbers[1::2]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+def cell_census(layout, top, rows, limit=20000):
+    # markers of a tiled run sit in the top cell, so they are counted by the
+    # cells that they overlap
+    import klayout.db as db
+    census = collections.Counter()
+    for _, values in rows[:limit]:
+        box = marker_box(values)
+        if box is None:
+            continue
+        search = db.DBox(*box).to_itype(layout.dbu)
+        names = sorted({inst.cell.name for inst in top.each_overlapping_inst(search)
+                        if not inst.cell.name.startswith("VIA")})
+        census[" + ".join(names) or top.name] += 1
+    return census
+
+
+def inside(values, box):
+    found = marker_box(values)
+    return found is not None and (box.left - 0.01 <= found[0] and found[2] <= box.right + 0.01
+                                  and box.bottom - 0.01 <= found[1] and found[3] <= box.top + 0.01)
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        print("DRC WHOLE DIE FAIL (the check could not run)")
+        sys.exit(2)
