@@ -43,7 +43,8 @@ foreach inst [$block getInsts] {
 
 # repair on extracted parasitics: slew, capacitance and fanout, then setup, then hold
 # Cells that were there before are locked around legalisation, so that only new
-# and resized cells move.
+# and resized cells move. A resized cell left locked overlapped its neighbour in
+# eco-03.
 global_route -start_incremental
 source flow/macro_clocks.tcl
 set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
@@ -52,7 +53,9 @@ repair_setup -repair_tns 100
 repair_hold_both_modes 5
 restore_slice_flops
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
