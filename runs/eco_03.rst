@@ -84,8 +84,15 @@ rerouted nets in all, and its detailed route stopped in its third pass::
 
 The wider margins had crowded the issue queue's late-stage registers, and a
 flop's scan enable pin lost its last access point. The stage went back to
-the one round of commit 0cc5640, which routes clean, and eco-03 is the
-database that signoff-04 judges.
+the one round of commit 0cc5640, which routes clean.
+
+eco-03 then failed the final stage's placement check (``DPL-0033``): three
+cells that the repair had upsized (``u_lane_feed/_2642_`` and ``_2841_``,
+AO221x1 to x2, and ``u_bank_w3/_340_``) overlapped their neighbours,
+because the stage locked every cell that existed before the repair, resized
+ones included, around its legalisation. The stage now locks only cells whose
+master is unchanged (commit of this record), but it has not run again, so
+signoff-04 judges route-04 without an ECO round.
 
 Open
 ----
