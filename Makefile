@@ -280,7 +280,8 @@ drc-whole-die: $(DRC_GDS)
 drc-whole-die-broken: $(DRC_GDS)
 	$(PYTHON_EXE) checks/drc/whole_die.py --gds $(DRC_GDS) --work $(CHECKS)/drc_whole_die_broken --broken; test $$? -eq 1
 
-# The rules that a stock block breaks come from the flow's own gcd, routed in ASAP7.
+# The rules that a stock block breaks come from the flow's own gcd, routed in ASAP7, and
+# from a cell sampler of every LVT and SLVT kit cell, which the check builds itself.
 drc-stock:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
 	  WORK_HOME=$(abspath $(DRC_STOCK_WORK)) NUM_CORES=4

@@ -20,10 +20,33 @@ sys.dont_write_bytecode = True
 
 ROOT = Path(__file__).resolve().parents[2]
 FLOW_HOME = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
-DECK = FLOW_HOME / "platforms" / "asap7" / "drc" / "asap7.lydrc"
+PLATFORM = FLOW_HOME / "platforms" / "asap7"
+DECK = PLATFORM / "drc" / "asap7.lydrc"
 STOCK = Path("checks/drc/stock_rules.toml")
 THREADS = 4
 TILE_UM = 20
+
+# kit libraries of 7.5-track cells, and the ones that the block places
+FAMILIES = ("L", "SL", "R", "SRAM")
+SAMPLED_FAMILIES = ("L", "SL")
+TECH_LEF = PLATFORM / "lef" / "asap7_tech_1x_201209.lef"
+TECH_TEMPLATE = PLATFORM / "KLayout" / "asap7.lyt"
+STREAM_SCRIPT = FLOW_HOME / "util" / "def2stream.py"
+TECH_SCRIPT = FLOW_HOME / "util" / "generate_klayout_tech.py"
+
+# cell sampler
+# Cells stand alone, so nothing of a neighbour reaches them. Taps follow the
+# floorplan's rule (TAPCELL_ASAP7_75t_L, 25 um), because without them the
+# latch-up rule flags every device of the sampler.
+SAMPLER_TOP = "cell_sampler"
+SAMPLER_GAP_UM = 5.0
+SAMPLER_ROW_UM = 100.0
+TAP_MASTER = "TAPCELL_ASAP7_75t_L"
+TAP_DISTANCE_UM = 25.0
+EDGE_UM = 0.001
+SAMPLER_LAYOUT = (f"rows of {SAMPLER_ROW_UM:.0f} um, {SAMPLER_GAP_UM:.0f} um or more between cells "
+                  f"and rows, {TAP_MASTER} every {TAP_DISTANCE_UM:.0f} um, markers that reach "
+                  f"a cell outline dropped")
 
 # GATE.AUX.2 sizes every gate 1 mm up and down and ACTIVE.AUX.3 looks for
 # notches up to 1 mm wide. Tiled, that range becomes the tile border, so every
@@ -246,22 +269,230 @@ def plant_fault(gds, target):
                    right.right * layout.dbu, right.top * layout.dbu)
 
 
-def run_pass(command, log, timeout):
+def run_pass(command, log, timeout, env=None):
     with open(log, "w") as handle:
         handle.write(" ".join(str(part) for part in command) + "\n")
         handle.flush()
         process = subprocess.Popen([str(part) for part in command], cwd=ROOT, stdout=handle,
-                                   stderr=subprocess.STDOUT, start_new_session=True)
+                                   stderr=subprocess.STDOUT, start_new_session=True,
+                                   env=None if env is None else {**os.environ, **env})
         try:
             status = process.wait(timeout=max(timeout, 1))
         except subprocess.TimeoutExpired:
             # KLayout does not stop on SIGTERM while a rule is running
             os.killpg(process.pid, signal.SIGKILL)
             process.wait()
-            raise CheckError(f"KLayout timed out after {timeout:.0f} s, see {shown(log)}")
+            raise CheckError(f"{Path(command[0]).name} timed out after {timeout:.0f} s, see {shown(log)}")
     if status != 0:
         tail = "\n".join(Path(log).read_text(errors="replace").splitlines()[-15:])
-        raise CheckError(f"KLayout exited with {status}, see {shown(log)}\n{tail}")
+        raise CheckError(f"{Path(command[0]).name} exited with {status}, see {shown(log)}\n{tail}")
+
+
+def run_deck(gds, top_name, work, deck_text, klayout, deadline, label=""):
+    checked = set()
+    markers = {}
+    times = []
+    for name, mode, selected in PASSES:
+        copy = work / f"{name}.lydrc"
+        report = work / f"{name}.lyrdb"
+        log = work / f"{name}.log"
+        report.unlink(missing_ok=True)
+        expected = write_pass_deck(deck_text, mode, selected, copy)
+        remaining = deadline - time.time()
+        if remaining <= 0:
+            raise CheckError(f"no time left for pass {label}{name}")
+        pass_started = time.time()
+        run_pass([klayout, "-b", "-r", copy, "-rd", f"in_gds={gds}",
+                  "-rd", f"report_file={report}"], log, remaining)
+        seconds = time.time() - pass_started
+        found, pass_markers = read_report(report, top_name)
+        missing = set(expected.values()) - found
+        if missing:
+            raise CheckError(f"pass {label}{name} reported no result for {', '.join(sorted(missing))}")
+        checked |= set(expected.values())
+        for key, rows in pass_markers.items():
+            markers.setdefault(key, []).extend(rows)
+        times.append((label + name, mode, len(set(expected.values())), seconds,
+                      slowest(log, read_raw(copy))))
+    return checked, markers, times
+
+
+def nanometres(um):
+    return int(round(um * 1000))
+
+
+def family_files(family):
+    return (PLATFORM / "lef" / f"asap7sc7p5t_28_{family}_1x_220121a.lef",
+            PLATFORM / "gds" / f"asap7sc7p5t_28_{family}_220121a.gds")
+
+
+def read_kit():
+    masters = {}
+    site = None
+    for family in FAMILIES:
+        lef, gds = family_files(family)
+        for path in (lef, gds):
+            if not path.exists():
+                raise CheckError(f"no kit library {path}")
+        text = lef.read_text()
+        for match in re.finditer(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", text, re.S | re.M):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+)", match.group(2), re.M)
+            if size is None:
+                raise CheckError(f"{lef.name} gives no size for {match.group(1)}")
+            masters[match.group(1)] = (family, float(size.group(1)), float(size.group(2)))
+        found = re.search(r"^SITE \S+\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", text, re.S | re.M)
+        if found is None:
+            raise CheckError(f"{lef.name} has no site")
+        site = site or (float(found.group(1)), float(found.group(2)))
+    if TAP_MASTER not in masters:
+        raise CheckError(f"the kit has no {TAP_MASTER}")
+    return masters, site
+
+
+def stream_files(families):
+    files = [TECH_LEF, TECH_TEMPLATE, TECH_SCRIPT, STREAM_SCRIPT]
+    for family in families:
+        files += family_files(family)
+    return files
+
+
+def read_masters(source, kit):
+    if not source.exists():
+        raise CheckError(f"no cell source {source}")
+    if source.suffix.lower() in (".gds", ".gds2", ".oas"):
+        import klayout.db as db
+        layout = db.Layout()
+        layout.read(str(source))
+        return {cell.name for cell in layout.each_cell() if cell.name in kit}
+    names = {line.split("#")[0].strip() for line in source.read_text().splitlines()} - {""}
+    unknown = sorted(names - set(kit))
+    if unknown:
+        raise CheckError(f"{shown(source)} names cells that the kit does not have: {', '.join(unknown[:5])}")
+    return names
+
+
+def cell_digest(layout, cell):
+    rows = [f"instances {cell.child_instances()}"]
+    for index in layout.layer_indexes():
+        info = layout.get_info(index)
+        for shape in cell.shapes(index).each():
+            text = str(shape.dtext) if shape.is_text() else str(shape.dpolygon)
+            rows.append(f"{info.layer}/{info.datatype} {text}")
+    return hashlib.sha256("\n".join(sorted(rows)).encode()).hexdigest()
+
+
+def differing_masters(layout, names, kit):
+    import klayout.db as db
+    differing = []
+    for family in FAMILIES:
+        members = [name for name in names if kit[name][0] == family]
+        if not members:
+            continue
+        library = db.Layout()
+        library.read(str(family_files(family)[1]))
+        for name in members:
+            reference = library.cell(name)
+            if reference is None:
+                raise CheckError(f"{family_files(family)[1].name} has no cell {name}")
+            if cell_digest(layout, layout.cell(name)) != cell_digest(library, reference):
+                differing.append(name)
+    return differing
+
+
+def sampler_placements(masters, kit, site):
+    site_width, row_height = nanometres(site[0]), nanometres(site[1])
+    gap = -(-nanometres(SAMPLER_GAP_UM) // site_width) * site_width
+    tallest = max(nanometres(kit[name][2]) for name in list(masters) + [TAP_MASTER])
+    pitch = -(-(tallest + nanometres(SAMPLER_GAP_UM)) // row_height) * row_height
+    tap_width = nanometres(kit[TAP_MASTER][1])
+    placements = []
+    x = y = tap = None
+    for master in masters:
+        width = nanometres(kit[master][1])
+        if x is None or x + width > nanometres(SAMPLER_ROW_UM):
+            y = 0 if y is None else y + pitch
+            placements.append(("tap", TAP_MASTER, 0, y))
+            tap, x = 0, tap_width + gap
+        elif x + width - tap > nanometres(TAP_DISTANCE_UM):
+            placements.append(("tap", TAP_MASTER, x, y))
+            tap, x = x, x + tap_width + gap
+        placements.append(("cell", master, x, y))
+        x += width + gap
+    return placements, gap
+
+
+def stream_sampler(masters, kit, site, folder, klayout, deadline):
+    families = [family for family in FAMILIES
+                if family == kit[TAP_MASTER][0] or any(kit[name][0] == family for name in masters)]
+    placements, gap = sampler_placements(masters, kit, site)
+
+    # placement in DEF units of 1 nm
+    right = max(x + nanometres(kit[master][1]) for _, master, x, _ in placements)
+    top = max(y + nanometres(kit[master][2]) for _, master, _, y in placements)
+    definition = folder / f"{SAMPLER_TOP}.def"
+    lines = ["VERSION 5.8 ;", 'DIVIDERCHAR "/" ;', 'BUSBITCHARS "[]" ;', f"DESIGN {SAMPLER_TOP} ;",
+             "UNITS DISTANCE MICRONS 1000 ;",
+             f"DIEAREA ( {-gap} {-gap} ) ( {right + gap} {top + gap} ) ;",
+             f"COMPONENTS {len(placements)} ;"]
+    lines += [f"    - {kind}_{number} {master} + PLACED ( {x} {y} ) N ;"
+              for number, (kind, master, x, y) in enumerate(placements)]
+    lines += ["END COMPONENTS", "END DESIGN"]
+    definition.write_text("\n".join(lines) + "\n")
+
+    # stream-out as the Makefile does it for the block
+    tech_lef = folder / "klayout_tech.lef"
+    shutil.copyfile(TECH_LEF, tech_lef)
+    technology = folder / "klayout.lyt"
+    run_pass([sys.executable, TECH_SCRIPT, "--template", TECH_TEMPLATE, "--output", technology,
+              "--lef-files", tech_lef, *(family_files(family)[0] for family in families),
+              "--reference-dir", folder], folder / "technology.log", deadline - time.time())
+    gds = folder / f"{SAMPLER_TOP}.gds"
+    gds.unlink(missing_ok=True)
+    run_pass([klayout, "-zz", "-rd", f"design_name={SAMPLER_TOP}", "-rd", f"in_def={definition}",
+              "-rd", "in_files=" + " ".join(str(family_files(family)[1]) for family in families),
+              "-rd", "seal_file=", "-rd", f"out_file={gds}", "-rd", f"tech_file={technology}",
+              "-rd", "layer_map=", "-r", STREAM_SCRIPT], folder / "stream.log",
+             deadline - time.time(), env={"GDS_ALLOW_EMPTY": ""})
+
+    # the streamed cells must be the kit's own
+    _, layout, cell = read_layout(gds)
+    if cell.name != SAMPLER_TOP:
+        raise CheckError(f"the sampler's top cell is {cell.name}")
+    placed = collections.Counter(master for _, master, _, _ in placements)
+    streamed = collections.Counter(instance.cell.name for instance in cell.each_inst())
+    if placed != streamed:
+        raise CheckError(f"{shown(gds)} does not hold the cells that {shown(definition)} places")
+    differing = differing_masters(layout, sorted(placed), kit)
+    if differing:
+        raise CheckError(f"sampler cells differ from the kit layout: {', '.join(differing[:5])}")
+    outlines = [(master, x / 1000, y / 1000, x / 1000 + kit[master][1], y / 1000 + kit[master][2])
+                for _, master, x, y in placements]
+    return gds, outlines, families, cell.dbbox()
+
+
+def attribute(markers, outlines):
+    # a marker that reaches a cell outline depends on what abuts the cell there,
+    # so only markers clear of the outline show the cell's own layout
+    found = {}
+    for key, rows in markers.items():
+        inner = collections.Counter()
+        edge = collections.Counter()
+        placed = []
+        for _, values in rows:
+            box = marker_box(values)
+            owner = "between cells"
+            where = edge
+            for master, left, bottom, right, top in outlines:
+                if box[0] <= right and box[2] >= left and box[1] <= top and box[3] >= bottom:
+                    owner = master
+                    if (box[0] >= left + EDGE_UM and box[2] <= right - EDGE_UM
+                            and box[1] >= bottom + EDGE_UM and box[3] <= top - EDGE_UM):
+                        where = inner
+                    break
+            where[owner] += 1
+            placed.append((owner, "inside" if where is inner else "edge", values))
+        found[key] = (inner, edge, placed)
+    return found
 
 
 def unquote(path):
@@ -322,6 +553,10 @@ def slowest(log, deck_text, count=5):
     return sorted(rows, reverse=True)[:count]
 
 
+def flow_path(path):
+    return "$FLOW_HOME/" + str(Path(path).relative_to(FLOW_HOME))
+
+
 def read_stock(path, deck_sha, plan):
     if not path.exists():
         raise CheckError(f"no stock rule list {shown(path)}")
@@ -336,21 +571,32 @@ def read_stock(path, deck_sha, plan):
     if run.get("plan") != plan:
         raise CheckError(f"{shown(path)} was recorded with the passes '{run.get('plan')}', "
                          f"not '{plan}'; record it again with make drc-stock")
-    return data.get("rules", {})
+    sampler = data.get("sampler")
+    if not sampler or not sampler.get("masters"):
+        raise CheckError(f"{shown(path)} has no cell sampler; record it again with make drc-stock")
+    if sampler.get("layout") != SAMPLER_LAYOUT:
+        raise CheckError(f"{shown(path)} has a cell sampler laid out as '{sampler.get('layout')}', "
+                         f"not '{SAMPLER_LAYOUT}'; record it again with make drc-stock")
+    for name, digest in sampler.get("files", {}).items():
+        file = Path(name.replace("$FLOW_HOME", str(FLOW_HOME), 1))
+        if not file.exists() or sha256(file) != digest:
+            raise CheckError(f"{shown(path)} was recorded with another {name}; record it again "
+                             f"with make drc-stock")
+    return data.get("rules", {}), sampler, run.get("top_cell", "stock block")
 
 
-def write_stock(path, gds, top_name, deck_sha, plan, counts, seconds, source):
+def write_stock(path, gds, top_name, deck_sha, plan, counts, seconds, source, sampler):
     lines = [
-        "# generated by checks/drc/whole_die.py --record (make drc-stock) from the run below.",
+        "# generated by checks/drc/whole_die.py --record (make drc-stock) from the runs below.",
         "# The check reads it back: markers of the rules listed here are counted and do",
-        "# not fail, because a stock block breaks them too.",
+        "# not fail, because a stock block or the kit's own cells break them too.",
         "",
         "[run]",
         f"source = {json.dumps(source)}",
         f"gds = {json.dumps(gds.name)}",
         f'gds_sha256 = "{sha256(gds)}"',
         f"top_cell = {json.dumps(top_name)}",
-        'deck = "$FLOW_HOME/platforms/asap7/drc/asap7.lydrc"',
+        f'deck = "{flow_path(DECK)}"',
         f'deck_sha256 = "{deck_sha}"',
         f"plan = {json.dumps(plan)}",
         f"seconds = {seconds:.0f}",
@@ -359,7 +605,76 @@ def write_stock(path, gds, top_name, deck_sha, plan, counts, seconds, source):
         "[rules]",
     ]
     lines += [f"{json.dumps(key)} = {counts[key]}" for key in sorted(counts)]
+    lines += [
+        "",
+        "# cell sampler: one instance of each cell below, apart from every other cell,",
+        "# streamed from the kit and run through the same passes",
+        "[sampler]",
+        f"source = {json.dumps(sampler['source'])}",
+        f"layout = {json.dumps(SAMPLER_LAYOUT)}",
+        f"top_cell = {json.dumps(SAMPLER_TOP)}",
+        f'gds_sha256 = "{sha256(sampler["gds"])}"',
+        f"size_um = {json.dumps(sampler['size'])}",
+        f"instances = {sampler['instances']}",
+        f"seconds = {sampler['seconds']:.0f}",
+        "masters = [",
+    ]
+    names = sorted(sampler["masters"])
+    lines += ["  " + ", ".join(json.dumps(name) for name in names[k:k + 3]) + ","
+              for k in range(0, len(names), 3)]
+    lines += ["]", "", "[sampler.files]"]
+    lines += [f'"{flow_path(file)}" = "{sha256(file)}"' for file in sampler["files"]]
+
+    def table(rules):
+        return [f"{json.dumps(key)} = {{ markers = {sum(cells.values())}, cells = "
+                f"[{', '.join(json.dumps(name) for name in sorted(cells))}] }}"
+                for key, cells in sorted(rules.items())]
+
+    lines += ["", "# rules with markers inside cells, clear of their outlines, and those cells",
+              "[sampler.rules]"] + table(sampler["rules"])
+    lines += ["", "# rules with markers only where a cell outline is reached, which depend on",
+              "# the cell that abuts there in a row; not stock",
+              "[sampler.edge_rules]"] + table(sampler["edge_rules"])
     path.write_text("\n".join(lines) + "\n")
+
+
+def sample_cells(masters, kit, site, work, deck_text, klayout, deadline):
+    folder = work / "sampler"
+    folder.mkdir(parents=True, exist_ok=True)
+    started = time.time()
+    gds, outlines, families, box = stream_sampler(masters, kit, site, folder, klayout, deadline)
+    print(f"cell sampler {shown(gds)}: {len(masters)} masters of the kit libraries "
+          f"{', '.join(families)}, {len(outlines)} instances with the taps, "
+          f"{box.width():.1f} x {box.height():.1f} um")
+    checked, markers, times = run_deck(gds, SAMPLER_TOP, folder, deck_text, klayout, deadline,
+                                       "sampler ")
+    found = attribute(markers, outlines)
+    with open(folder / "markers.txt", "w") as handle:
+        for key in sorted(found):
+            for owner, where, values in found[key][2]:
+                handle.write(f"{key} {owner} {where} {' '.join(values)}\n")
+    return {
+        "gds": gds,
+        "masters": masters,
+        "files": stream_files(families),
+        "instances": len(outlines),
+        "size": f"{box.width():.3f} x {box.height():.3f}",
+        "seconds": time.time() - started,
+        "rules": {key: inner for key, (inner, _, _) in found.items() if inner},
+        "edge_rules": {key: edge for key, (inner, edge, _) in found.items() if not inner},
+        "times": times,
+    }
+
+
+def print_sampler(sampler):
+    print(f"cell sampler: {len(sampler['masters'])} masters, {sampler['instances']} instances, "
+          f"{sampler['size']} um, {sampler['seconds']:.0f} s")
+    print(f"{'sampler rule':<24} {'markers':>8}  cells")
+    for key, cells in sorted(sampler["rules"].items()):
+        print(f"{key:<24} {sum(cells.values()):>8}  {', '.join(sorted(cells))}")
+    for key, cells in sorted(sampler["edge_rules"].items()):
+        print(f"{key:<24} {sum(cells.values()):>8}  only at the outlines of "
+              f"{', '.join(sorted(cells))}, not stock")
 
 
 def main():
@@ -371,13 +686,20 @@ def main():
     parser.add_argument("--broken", action="store_true",
                         help=f"plant a {PLANTED_RULE} fault in a copy of the GDS, which must then fail")
     parser.add_argument("--record", type=Path,
-                        help="write the rules that this stock block breaks to this file")
+                        help="write the rules that this stock block and the cell sampler break to this file")
     parser.add_argument("--source", default="", help="what made the GDS, for --record")
+    parser.add_argument("--sampler-cells", type=Path, action="append", default=[],
+                        help="with --record, a GDS whose kit cells, or a list of cell names, the "
+                             "recorded cell sampler holds (every cell of the kit's "
+                             f"{' and '.join(SAMPLED_FAMILIES)} libraries by default)")
     args = parser.parse_args()
     if args.record and args.broken:
         parser.error("--record takes a stock block, not a broken copy")
+    if args.sampler_cells and not args.record:
+        parser.error("--sampler-cells goes with --record")
 
     started = time.time()
+    deadline = started + args.timeout
     work = ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     plan = (f"main tiled {TILE_UM} um, flat {' '.join(sorted(FLAT_RULES))}, "
@@ -390,17 +712,48 @@ def main():
             raise CheckError(f"no deck {DECK}")
         deck_text = read_raw(DECK)
         deck_sha = sha256(DECK)
-        stock = {} if args.record else read_stock(ROOT / args.stock, deck_sha, plan)
+        stock, recorded, stock_block = ({}, None, None) if args.record else read_stock(
+            ROOT / args.stock, deck_sha, plan)
         klayout = shutil.which("klayout")
         if klayout is None:
             raise CheckError("klayout not found on PATH")
+        for file in (TECH_SCRIPT, STREAM_SCRIPT, TECH_LEF, TECH_TEMPLATE):
+            if not file.exists():
+                raise CheckError(f"no {file}")
+        kit, site = read_kit()
 
         _, layout, top = read_layout(gds)
         box = top.dbbox()
         print(f"gds {shown(gds)}, top cell {top.name}, {box.width():.3f} x {box.height():.3f} um")
+
+        # the cells that the layout places
+        used = sorted({layout.cell(index).name for index in top.each_child_cell()})
+        masters = [name for name in used if name in kit]
+        others = [name for name in used if name not in kit]
+        differing = differing_masters(layout, masters, kit)
+        print(f"cells: {len(masters)} kit masters, {len(masters) - len(differing)} of them "
+              f"identical to the kit layout, and {len(others)} other cells")
+        if differing:
+            print(f"note: these masters differ from the kit layout: {', '.join(differing)}")
+        if args.record:
+            sources = args.sampler_cells or [family_files(family)[1] for family in SAMPLED_FAMILIES]
+            sample = sorted(set().union(*(read_masters(ROOT / source, kit) for source in sources)))
+            if not sample:
+                raise CheckError("no kit cells to sample")
+            sample_source = ("every cell of " + ", ".join(
+                flow_path(ROOT / source) if (ROOT / source).is_relative_to(FLOW_HOME)
+                else str(shown(ROOT / source)) for source in sources))
+        else:
+            covered = set(recorded["masters"])
+            sample = [name for name in masters if name not in covered]
+            print(f"recorded cell sampler: {len(covered)} masters, among them "
+                  f"{len(masters) - len(sample)} of the {len(masters)} kit masters of this GDS")
+            if sample:
+                print(f"the other {len(sample)} masters are sampled in this run")
+
         planted = None
         if args.broken:
-            if PLANTED_RULE in stock:
+            if PLANTED_RULE in stock or PLANTED_RULE in recorded.get("rules", {}):
                 raise CheckError(f"{PLANTED_RULE} is a stock rule, so the planted fault cannot fail")
             broken = work / f"{gds.stem}.broken.gds"
             planted = plant_fault(gds, broken)
@@ -409,30 +762,12 @@ def main():
             gds = broken
         print(f"deck {DECK} (sha256 {deck_sha[:12]}), run-time copies in {shown(work)}")
 
-        checked = set()
-        markers = {}
-        times = []
-        for name, mode, selected in PASSES:
-            copy = work / f"{name}.lydrc"
-            report = work / f"{name}.lyrdb"
-            log = work / f"{name}.log"
-            report.unlink(missing_ok=True)
-            expected = write_pass_deck(deck_text, mode, selected, copy)
-            remaining = args.timeout - (time.time() - started)
-            if remaining <= 0:
-                raise CheckError(f"no time left for pass {name} within {args.timeout} s")
-            pass_started = time.time()
-            run_pass([klayout, "-b", "-r", copy, "-rd", f"in_gds={gds}",
-                      "-rd", f"report_file={report}"], log, remaining)
-            seconds = time.time() - pass_started
-            found, pass_markers = read_report(report, top.name)
-            missing = set(expected.values()) - found
-            if missing:
-                raise CheckError(f"pass {name} reported no result for {', '.join(sorted(missing))}")
-            checked |= set(expected.values())
-            for key, rows in pass_markers.items():
-                markers.setdefault(key, []).extend(rows)
-            times.append((name, mode, len(set(expected.values())), seconds, slowest(log, read_raw(copy))))
+        checked, markers, times = run_deck(gds, top.name, work, deck_text, klayout, deadline)
+        block_seconds = time.time() - started
+        sampler = None
+        if sample:
+            sampler = sample_cells(sample, kit, site, work, deck_text, klayout, deadline)
+            times += sampler["times"]
     except CheckError as error:
         print(f"error: {error}")
         print("DRC WHOLE DIE FAIL (the check could not run)")
@@ -446,25 +781,52 @@ def main():
     for key, (_, _, _, reason) in REWRITES.items():
         print(f"note: {key} {reason}")
     print("note: the deck's grid rules are off, as the deck ships them (OFFGRID = false)")
+    print(f"note: the cell sampler is a GDS of one instance of each kit cell, in its kit form, "
+          f"{SAMPLER_GAP_UM:.0f} um or more from any other cell in rows with {TAP_MASTER} every "
+          f"{TAP_DISTANCE_UM:.0f} um, streamed from the kit as the block is and checked with the "
+          f"same passes. A rule with a marker inside a sampled cell, clear of its outline, is "
+          f"broken by the kit's own layout and counts as stock")
+    print("note: a cell sampler rule is stock at rule level, so a real violation of that rule "
+          "elsewhere on the die is only counted and does not fail the check")
 
     counts = {key: len(rows) for key, rows in markers.items()}
     if args.record:
+        sampler["source"] = sample_source
         write_stock(ROOT / args.record, ROOT / args.gds, top.name, deck_sha, plan, counts,
-                    time.time() - started, args.source)
+                    block_seconds, args.source, sampler)
         print(f"{'rule':<24} {'markers':>8}")
         for key in sorted(counts):
             print(f"{key:<24} {counts[key]:>8}")
-        print(f"stock rule list {shown(ROOT / args.record)}: {len(counts)} rules of {len(checked)}")
+        print_sampler(sampler)
+        print(f"stock rule list {shown(ROOT / args.record)}: {len(counts)} rules of {len(checked)} "
+              f"from {top.name}, {len(sampler['rules'])} from the cell sampler")
         return 0
 
-    failing = sorted(key for key in counts if key not in stock)
+    # stock rules of both runs
+    cell_rules = {key: set(value["cells"]) for key, value in recorded.get("rules", {}).items()}
+    if sampler is not None:
+        print_sampler(sampler)
+        for key, cells in sampler["rules"].items():
+            cell_rules.setdefault(key, set()).update(cells)
+
+    def kind(key):
+        sources = [name for name, rules in ((stock_block, stock), ("cells", cell_rules)) if key in rules]
+        return "+".join(sources) or "no"
+
+    failing = sorted(key for key in counts if kind(key) == "no")
     with open(work / "markers.txt", "w") as handle:
         for key in sorted(counts):
             for cell, values in markers[key]:
                 handle.write(f"{key} {cell} {' '.join(values)}\n")
-    print(f"{'rule':<24} {'markers':>8} {'stock':>6}")
+    print(f"{'rule':<24} {'markers':>8} {'stock':>10}")
     for key in sorted(counts):
-        print(f"{key:<24} {counts[key]:>8} {'yes' if key in stock else 'no':>6}")
+        print(f"{key:<24} {counts[key]:>8} {kind(key):>10}")
+    for key in sorted(counts):
+        if kind(key) == "cells":
+            inside_count = sum(1 for _, values in markers[key]
+                               if over_cells(layout, top, values, cell_rules[key]))
+            print(f"  {key}: {counts[key]} markers, {inside_count} over cells in which the sampler "
+                  f"has it, {counts[key] - inside_count} elsewhere (counted, not failed)")
     for key in failing:
         for cell, values in markers[key][:5]:
             print(f"  {key}: {' '.join(values)}")
@@ -472,7 +834,7 @@ def main():
         print(f"  {key}: {counts[key]} markers, over " +
               ", ".join(f"{name} {count}" for name, count in census.most_common(6)))
     print(f"all markers are listed in {shown(work / 'markers.txt')}")
-    stock_markers = sum(counts[key] for key in counts if key in stock)
+    stock_markers = sum(counts[key] for key in counts if kind(key) != "no")
     print(f"rules checked {len(checked)}, with markers {len(counts)}, failing {len(failing)}; "
           f"markers {sum(counts.values())}, of them {stock_markers} on stock rules")
     for name, _, _, _, rows in times:
@@ -515,6 +877,15 @@ def cell_census(layout, top, rows, limit=20000):
                         if not inst.cell.name.startswith("VIA")})
         census[" + ".join(names) or top.name] += 1
     return census
+
+
+def over_cells(layout, top, values, names):
+    import klayout.db as db
+    box = marker_box(values)
+    if box is None:
+        return False
+    search = db.DBox(*box).to_itype(layout.dbu)
+    return any(instance.cell.name in names for instance in top.each_overlapping_inst(search))
 
 
 def inside(values, box):
