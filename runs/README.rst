@@ -58,6 +58,10 @@ cts-10       e94981d  clock tree  +2.9      0           +4.4       not run  n/a 
 cts-11       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   23,015       79,872
 groute-11    e94981d  gl. route   -5.1      -5          -29.0      0        n/a   23,213       81,980
 groute-12    e94981d  gl. route   -40.9     -69         -28.0      0        n/a   23,202       81,817
+route-04     e94981d  det. route  not timed not timed   not timed  0        0     not recorded 81,817
+eco-03       e94981d  ECO         -50.9     -1,537      -5.5       n/a      0     not recorded 82,483
+eco-04       e94981d  ECO         stopped   stopped     stopped    n/a      failed not recorded not recorded
+signoff-04   e94981d  sign-off    -58.6     -204        -25.5      n/a      0     23,048       76,509
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -152,3 +156,10 @@ failed``.
   ``cts-09`` and ``groute-12`` routes ``cts-10``, which the flow keeps
   (commit 9fddba8).
 
+- ``route-04``, ``eco-03``, ``eco-04`` and ``signoff-04``: the detailed
+  route of ``groute-12`` (3,233 s, 32.1 GB, 0 violations), the one-round ECO
+  of commit 0cc5640 (routed clean, 2,243 s, 34.2 GB, but three overlapping
+  cells), the two-round ECO of commit b5f2dfe, which stopped on DRT-1231
+  (``eco_03.rst``), and the full sign-off run of ``route-04`` without an ECO
+  round (``signoff_04.rst``, ``signoff_04_paths.txt``). ``routed.png`` is
+  now from ``signoff-04``'s final database.

@@ -10,51 +10,53 @@ is one flat ASAP7 block at 850 MHz with nine SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-The picture is the final database of run `signoff-03` at three lanes: the
+The picture is the final database of run `signoff-04` at three lanes: the
 seven 256 x 128 banks along the north edge, the staging pair in the
 north-west corner, and the slice band south of the macros, where the row
 buffer's four entry positions alternate with the three lanes. The placed
 picture of `place-06` is `runs/placed.png`.
 
-**Status: not signed off.** The RTL is frozen at commit e94981d. The second
-three-lane routed database (`route-03`, no routing violation) was signed off
-in full as `signoff-03`, from the flow of commit bb970b2: SIGNOFF FAIL, with
-23 checks passing. The DRC markers of the power grid, the shift-mode hold at
-`scan_en` and the capacitance miss are closed. Setup misses by 22.5 ps on 15
-endpoints, hold by 24.0 ps at FF on 46 scan hops, clock slew at TT on 64
-pins and slew on 169 pins, because the ECO round that repairs them failed in
-its detailed route (`runs/eco_02.rst`); each is a row of `signoff/pending`.
+**Status: not signed off.** The RTL is frozen at commit e94981d. The third
+three-lane routed database (`route-04`, no routing violation), whose clock
+tree splits the long leaves of the gated branches, was signed off in full as
+`signoff-04` without an ECO round: SIGNOFF FAIL, with 24 checks passing and
+the clock slew closed (55.8 ps at TT against 60 ps). Setup misses by 58.6 ps
+on 16 endpoints, hold by 25.5 ps at FF on 179 endpoints, and slew on 111
+pins at SS, because the ECO round that repairs them has not yet given a
+database that signs off (`runs/eco_03.rst`); each is a row of
+`signoff/pending`.
 
 ## Targets and measured results
 
-Figures are from the RTL of commit e94981d (frozen) and the flow of commit
-bb970b2, in the runs named; `runs/README.rst` has the table of runs and
-`runs/signoff_03.rst` the sign-off run.
+Figures are from the RTL of commit e94981d (frozen), the clock tree stage of
+commit 9fddba8 and the flow of commit 0cc5640, in the runs named;
+`runs/README.rst` has the table of runs and `runs/signoff_04.rst` the
+sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | -22.5 ps on 15 endpoints | signoff-03 |
-| Setup, `shift` | 10 ns | met (+3.6 ns at SS) | signoff-03 |
-| Hold, SS, TT and FF | slack 0 | -24.0 ps at FF on 46 endpoints, the same in both modes | signoff-03 |
-| Port register skew | 5% of the period (58.8 ps) | met | signoff-03 |
-| Clock slew at TT | 60 ps | 159.0 ps on 64 pins | signoff-03 |
-| Slew and capacitance | Liberty's limits | slew 579 ps on 169 pins at SS; capacitance met | signoff-03 |
-| DRC | no rule beyond a stock block's | 0 markers in 82 of 408 windows | signoff-03 |
-| LVS, routing | clean | clean | signoff-03 |
-| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-03 |
-| Static IR drop | 3% per rail | 0.959% | signoff-03 |
-| Power, TT, workload | estimate | 76.1 mW | signoff-03 |
-| Solve, full window | 37,333 cycles at three lanes (28,000 x 4/3) | 32,604 | signoff-03, model-02 |
-| Marginalization | 16,000 cycles at three lanes (12,000 x 4/3) | 14,554 | signoff-03, model-02 |
-| Placed cells | about 52,000 | 76,753 with 5,299 taps and the 9 macros (66,776 synthesized) | signoff-03, synth-05 |
+| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | -58.6 ps on 16 endpoints | signoff-04 |
+| Setup, `shift` | 10 ns | met (+3.6 ns at SS) | signoff-04 |
+| Hold, SS, TT and FF | slack 0 | -25.5 ps at FF on 179 endpoints (-9.2 ps at TT, -1.1 ps at SS), the same in both modes | signoff-04 |
+| Port register skew | 5% of the period (58.8 ps) | met | signoff-04 |
+| Clock slew at TT | 60 ps | 55.8 ps | signoff-04 |
+| Slew and capacitance | Liberty's limits | slew 435.5 ps on 111 pins at SS, 2 pins at TT; capacitance met | signoff-04 |
+| DRC | no rule beyond a stock block's | 0 markers in the sampled windows | signoff-04 |
+| LVS, routing | clean | clean | signoff-04 |
+| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-04 |
+| Static IR drop | 3% per rail | 0.959% | signoff-04 |
+| Power, TT, workload | estimate | 76.3 mW | signoff-04 |
+| Solve, full window | 37,333 cycles at three lanes (28,000 x 4/3) | 32,604 | signoff-04, model-02 |
+| Marginalization | 16,000 cycles at three lanes (12,000 x 4/3) | 14,554 | signoff-04, model-02 |
+| Placed cells | about 52,000 | 76,509 with 5,299 taps and the 9 macros (66,776 synthesized) | signoff-04, synth-05 |
 | Starting utilization | 52% | 52.0% (synth-03), 51.81% with the present synthesis | synth-03, synth-05 |
-| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-03 |
-| Global route overflow | 0 before detailed routing | 0 | groute-10 |
-| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | cts-08 |
-| Slice registers from their sites | 2 um after routing | all within, layout check item 4 | signoff-03 |
-| SLVT share | at most 25% | 126 cells, 0.17% | groute-10 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-03 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-03 |
+| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-04 |
+| Global route overflow | 0 before detailed routing | 0 | groute-12 |
+| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-04 |
+| Slice registers from their sites | 2 um after routing | all within, layout check item 4 | signoff-04 |
+| SLVT share | at most 25% | 125 cells, 0.16% | signoff-04 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-04 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-04 |
 
 ## What is closed and open
 
@@ -76,31 +78,42 @@ Closed:
   stitching, the new slice band and placement at three lanes, with global
   route on the placed database (`make groute-place`),
 - the flow stages from clock tree to GDS, as run on the three-lane layout
-  (`route-03`), the ECO stage excepted; hold is repaired in both modes from
-  the clock tree on,
+  (`route-04`), the ECO stage excepted; hold is repaired in both modes from
+  the clock tree on, and the long clock leaves of the gated branches are
+  split after the scan chain walk (`runs/cts_03.rst`), which closed the
+  clock slew,
 - the project's own checks, each seen to fail on a broken input: the scan
-  shift simulation and the four-state reset simulation (`checks/`; the
-  latter cannot elaborate the three-lane RTL in Icarus, see below), the CI
-  floorplan check (`flow/check_floorplan.tcl`), the layout check
-  (`flow/check_layout.tcl`), the view check (`flow/check_views.tcl`) and
-  the abstract check at the top (`flow/top_shell.tcl`, `make top-shell`).
+  shift simulation and the four-state reset simulation (`checks/`; both
+  pass on `signoff-04`'s netlist), the CI floorplan check
+  (`flow/check_floorplan.tcl`), the layout check (`flow/check_layout.tcl`),
+  the view check (`flow/check_views.tcl`), the abstract check at the top
+  (`flow/top_shell.tcl`, `make top-shell`) and the whole-die DRC check
+  (`checks/drc/whole_die.py`, `make drc-whole-die`), whose stock rules come
+  from the flow's gcd block and a sampler of every kit cell.
 
 Open (the misses with a figure are rows of `signoff/pending`):
-- closure of the three-lane block from `signoff-03`: setup in the lanes'
-  multiply stage, hold on the issue queue's scan hops, clock slew on the
-  same long leaf nets (`runs/cts_02.rst`), and slew; the ECO stage, whose
-  detailed route fails because the incremental global route starts without
-  the routed nets' guides (`runs/eco_02.rst`),
-- the layout check's macro clock item, which fails on `signoff-03`'s
-  database, and the four-state reset simulation, which Icarus cannot
-  elaborate at three lanes,
-- the drc check reads a fifth of the die's windows on each run; the supply
-  layers were checked on the whole die (`runs/pdn_01.rst`), the signal
-  layers of the other windows were not,
+- closure of the three-lane block from `signoff-04`: setup at the issue
+  queue's clock gate enables and in the lanes' multiply stage, hold at FF,
+  and slew on bank read data and crossbar nets. The ECO stage now routes
+  clean (the detailed route had failed because of extraction in the same
+  session), but its one round left setup at -50.9 ps after routing and
+  three overlapping cells, and a second round stopped on a pin without
+  access point (`runs/eco_03.rst`); the overlap is fixed in the flow and
+  not yet run,
+- the layout check's macro clock item, which fails on `signoff-04`'s
+  database (route-04, without the ECO round's macro clock buffers),
+- the whole-die DRC check on a final GDS: the signal layers of the windows
+  that the drc check does not sample have not yet been checked in full
+  (see `signoff/pending` and `runs/signoff_04.rst`); on a clock tree
+  database it failed only on V7.M8.AUX.2 at the power grid's M7 to M8 vias,
+  which the flow's gcd block, having no M8, cannot show as stock,
+- the global route stage does not repeat exactly: a clean clone of commit
+  be6be49 ran ten extra overflow iterations where groute-12 ran five, and
+  ended at -77.6 ps setup and -33.2 ps hold against -40.9 ps and -28.0 ps,
 - release 1.0, which waits for a signed-off database; the hand-off views of
   `signoff-03`'s database pass the view check, and the abstract check at the
   top passes on them and fails on both planted faults (`runs/signoff_03.rst`),
-- the area: 76,753 placed cells against about 52,000 (`runs/synth_03.rst`),
+- the area: 76,509 placed cells against about 52,000 (`runs/synth_03.rst`),
 - five surviving mutants, shown unreachable by probes but not proved
   (`runs/bench_02.rst`).
 
