@@ -52,7 +52,27 @@ Own checks on the final database
 - Reset four-state simulation: RESET X PASS for the RTL and the final
   netlist (control outputs known from reset cycle 4), now that the check
   simulates a proven copy of the row buffer's two word reads.
-- Layout check and whole-die DRC: see the README and ``signoff/pending``
-  for the figures of this run.
+- Layout check: every item passes but item 2, the macro clocks, where
+  ``u_staging/u_ram_hi`` clocks 31.8 ps after its earliest write-side
+  register at FF, ``u_staging/u_ram_lo`` 2.5 ps and ``u_bank_p0`` 2.3 ps.
+  route-04 has no ECO round, so the macros' own clock buffers are not in it.
+- Whole-die DRC (the version before the cell sampler, 3,683 s):
+  DRC WHOLE DIE FAIL, 16 rules with markers, 10 of them not stock by its
+  evidence::
+
+      GATE.ACTIVE.S.4   199   in AO211x2 (stock by the cell sampler)
+      LIG.LISD.S.7     1160   in TIEHI and TIELO (stock by the cell sampler)
+      V0.S.1            444   in TIEHI, TIELO and ICG (stock by the cell sampler)
+      M1.S.4-5            3   over AO31x2
+      M1.S.6            133   over OAI21x1, AOI21x1, AO31x2
+      M4.S.3             81   routing over the cells
+      M4.S.4             54   routing over the cells
+      M4.S.5           6806   routing over the cells
+      M5.S.5            548   routing, 79 of them in the top cell
+      V7.M8.AUX.2     55169   power grid, M7 to M8 vias
+
+  The sign-off command's drc read 0 violations and 46,258 stock markers in
+  its sampled windows. Whether the routing rules are stock for routed
+  blocks of this size, or real, is not settled.
 
 runs/signoff.csv is not recorded, because the run is not meant to stand.

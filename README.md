@@ -102,11 +102,12 @@ Open (the misses with a figure are rows of `signoff/pending`):
   not yet run,
 - the layout check's macro clock item, which fails on `signoff-04`'s
   database (route-04, without the ECO round's macro clock buffers),
-- the whole-die DRC check on a final GDS: the signal layers of the windows
-  that the drc check does not sample have not yet been checked in full
-  (see `signoff/pending` and `runs/signoff_04.rst`); on a clock tree
-  database it failed only on V7.M8.AUX.2 at the power grid's M7 to M8 vias,
-  which the flow's gcd block, having no M8, cannot show as stock,
+- the whole-die DRC check, which fails on `signoff-04`'s GDS: besides rules
+  that lie in kit cells, it reads markers of M4.S.5 (6,806), M5.S.5 (548),
+  M4.S.3, M4.S.4, M1.S.6 and M1.S.4-5 on routing and cell edges, and of
+  V7.M8.AUX.2 (55,169) at the power grid's M7 to M8 vias, which its stock
+  evidence cannot yet judge; the drc check of the sign-off command reads
+  0 violations in its sampled windows (`signoff/pending`),
 - the global route stage does not repeat exactly: a clean clone of commit
   be6be49 ran ten extra overflow iterations where groute-12 ran five, and
   ended at -77.6 ps setup and -33.2 ps hold against -40.9 ps and -28.0 ps,
