@@ -100,8 +100,14 @@ $(BUILD)/groute.odb: $(BUILD)/cts.odb $(SHIFT_SDC_FILE) flow/groute.tcl flow/sta
 $(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
 	$(call TIMED,route) $(OPENROAD) -log $(BUILD)/logs/route.log flow/route.tcl
 
-$(BUILD)/eco.odb: $(BUILD)/route.odb $(SHIFT_SDC_FILE) flow/eco.tcl flow/extract.tcl flow/macro_clocks.tcl flow/check_common.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
-	$(call TIMED,eco) $(OPENROAD) -log $(BUILD)/logs/eco.log flow/eco.tcl
+ECO_SCRIPTS := $(SHIFT_SDC_FILE) flow/eco.tcl flow/extract.tcl flow/macro_clocks.tcl flow/check_common.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
+
+# two rounds, each a session of its own (flow/eco.tcl)
+$(BUILD)/eco_round1.odb: $(BUILD)/route.odb $(ECO_SCRIPTS)
+	$(call TIMED,eco_round1) env ECO_ROUND=1 $(OPENROAD) -log $(BUILD)/logs/eco_round1.log flow/eco.tcl
+
+$(BUILD)/eco.odb: $(BUILD)/eco_round1.odb $(ECO_SCRIPTS)
+	$(call TIMED,eco_round2) env ECO_ROUND=2 $(OPENROAD) -log $(BUILD)/logs/eco_round2.log flow/eco.tcl
 
 # The final database comes from the ECO stage. FINAL_FROM=route takes the routed
 # database as it stands, for a sign-off run ahead of the ECO round.

@@ -1,19 +1,32 @@
+# ECO stage: repair on extracted parasitics and an incremental route, in two rounds
+# Round 1 starts from the routed database, gives each macro its own clock buffer and
+# repairs slew, setup and hold; round 2 starts from round 1's routed result, on
+# freshly extracted parasitics, and mends what round 1 judged on nets that had no
+# parasitics yet (its new buffers, the rewired clock nets). Each round is a session
+# of its own (ECO_ROUND = 1 or 2), so that the detailed router's memory of round 1
+# is gone before round 2 routes.
 source flow/common.tcl
 set ::clock_tree_built 1
-read_stage route
+set round $::env(ECO_ROUND)
+if {$round ni {1 2}} {
+  error "ECO_ROUND must be 1 or 2, not $round"
+}
+read_stage [expr {$round == 1 ? "route" : "eco_round1"}]
 source flow/stage_procs.tcl
+source flow/macro_clocks.tcl
 
 set block [ord::get_db_block]
+set log $build/logs/eco_round$round.log
 
 # net names
 # A net named like an instance (the fanout trees of placement name both alike) is
-# misread when the SPEF comes back (STA-1670), so it takes a suffix first.
+# misread when the SPEF comes back (STA-1670, STA-1652), so it takes a suffix first.
 foreach net [$block getNets] {
   if {[$block findInst [$net getName]] ne "NULL"} {
     $net rename "[$net getName]_net"
   }
 }
-write_db $build/eco_input.odb
+write_db $build/eco_round${round}_input.odb
 
 # extracted parasitics, in a session of their own
 # extract_parasitics leaves the routed wires in a state that the detailed router
@@ -31,27 +44,124 @@ proc extract_apart {odb spef} {
 }
 
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-extract_apart $build/eco_input.odb $build/eco_before.spef
-report_stage_timing $reports/eco_before.txt
+extract_apart $build/eco_round${round}_input.odb $build/eco_round${round}_before.spef
+report_stage_timing $reports/eco_round${round}_before.txt
+puts [exec head -4 $reports/eco_round${round}_before.txt]
+
+# flop sizes held
+# Slice flops stay at their sites, so a repair that upsizes one is undone by
+# restore_slice_flops after the repair has judged its paths. In eco-05 that put
+# g_lane[1] operand_c[23] back to SDFHx1 LVT with twelve loads (-51.2 ps on the
+# multiply stage after routing). The larger scan flops are barred while the ECO
+# repairs, so that a flop changes only its flavour and the repair buffers its
+# output instead. (A dont_touch on the flops would also stop buffers ahead of their
+# pins, RSZ-3006.)
+set held_sizes {SDFHx2_* SDFHx3_* SDFHx4_*}
+
+# setup repair with SLVT, as in the other stages, with the flop sizes held
+proc eco_repair_setup {args} {
+  unset_dont_use $::slvt_cells
+  set_dont_use $::dont_use
+  set_dont_use $::held_sizes
+  repair_timing -setup {*}$args
+  set_dont_use $::slvt_cells
+  puts "SLVT cells after setup repair: [slvt_count]"
+}
+
+# hold repair in both modes
+# Unlike the earlier stages, the ECO repairs hold only where setup keeps its slack:
+# on extracted parasitics the setup figures are the sign-off's, and a hold buffer
+# that breaks setup here is not undone by any later stage.
+proc eco_repair_hold {margin} {
+  repair_timing -hold -hold_margin $margin
+  unset_case_analysis [get_ports scan_en]
+  read_sdc $::env(SHIFT_SDC_FILE)
+  puts "shift hold before its repair: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  repair_timing -hold -hold_margin $margin
+  puts "shift hold after its repair: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
+  read_sdc $::env(SDC_FILE)
+  set_dont_use $::dont_use
+  set_dont_use $::slvt_cells
+  set_dont_use $::held_sizes
+}
+
+# detailed route of the rerouted nets
+# The router can stop in its pin access step with DRT-1231 on a pin of a cell that
+# the ECO did not touch, whose neighbour moved or grew. Those pins' nets lose their
+# wires as well and the route runs again, at most twice.
+proc access_point_misses {log offset} {
+  set file [open $log]
+  seek $file $offset
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    lappend pins $pin
+  }
+  return [lsort -unique $pins]
+}
+
+proc route_eco {} {
+  global block build reports log
+  for {set attempt 1} {1} {incr attempt} {
+    set offset [file size $log]
+    if {![catch {
+      detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
+        -drc_report_iter_step 5 -or_seed 42 -verbose 1
+    } message]} {
+      return
+    }
+    set pins [access_point_misses $log $offset]
+    if {$attempt >= 3 || [llength $pins] == 0} {
+      error "eco detailed route, attempt $attempt: $message"
+    }
+    set nets 0
+    foreach pin $pins {
+      set name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $name]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco detailed route: no cell for the pin $pin without access point"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr nets
+        }
+      }
+    }
+    puts "eco detailed route, attempt $attempt: DRT-1231 on [join $pins {, }]; $nets nets of their cells lose their wires"
+  }
+}
 
 # cells before the repair
-set locked {}
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair on extracted parasitics: slew, capacitance and fanout, then setup, then hold
-# Cells that were there before are locked around legalisation, so that only new
-# and resized cells move. A resized cell left locked overlapped its neighbour in
-# eco-03.
+# repair: macro clocks (round 1), slew, capacitance and fanout, setup, then hold
 global_route -start_incremental
-source flow/macro_clocks.tcl
-set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
+set rewired {}
+if {$round == 1} {
+  set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
+}
+set_dont_use $held_sizes
 repair_design -slew_margin 10 -cap_margin 5
-repair_setup -repair_tns 100
-repair_hold_both_modes 5
+eco_repair_setup -repair_tns 100 -setup_margin 5
+eco_repair_hold 5
+unset_dont_use $held_sizes
+set_dont_use $::dont_use
+set_dont_use $::slvt_cells
 restore_slice_flops
+
+# Cells that were there before, at their old size, are locked around legalisation,
+# so that only new and resized cells move. A resized cell left locked overlapped its
+# neighbour in eco-03.
+set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
@@ -89,27 +199,28 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_congestion.rpt
+puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/eco_round${round}_congestion.rpt
 
 if {[dict size $touched] > 0} {
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
-    -drc_report_iter_step 5 -or_seed 42 -verbose 1
+  route_eco
 }
 
 # antennas of the rerouted nets
 if {[repair_antennas]} {
-  detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
-    -drc_report_iter_step 5 -or_seed 42 -verbose 1
+  route_eco
 }
-check_antennas -report_file $reports/eco_antennas.txt
+check_antennas -report_file $reports/eco_round${round}_antennas.txt
 if {![design_is_routed]} {
-  error "the design has unrouted nets after the eco"
+  error "the design has unrouted nets after eco round $round"
 }
 
-write_stage eco
-
-# timing after the repair
-extract_apart $build/eco.odb $build/eco_after.spef
-report_stage_timing $reports/eco_after.txt
-puts [exec head -30 $reports/eco_after.txt]
+if {$round == 1} {
+  write_db $build/eco_round1.odb
+} else {
+  write_stage eco
+  # timing after the repair
+  extract_apart $build/eco.odb $build/eco_after.spef
+  report_stage_timing $reports/eco_after.txt
+  puts [exec head -30 $reports/eco_after.txt]
+}

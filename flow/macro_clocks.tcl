@@ -80,7 +80,8 @@ proc driver_of {net} {
 proc insert_clock_buffer {name master net loads location} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set output [odb::dbNet_create $block $name]
+  # The net takes a suffix: a net named like an instance is misread in a SPEF (STA-1652).
+  set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
