@@ -27,7 +27,11 @@ define_corners ss ff
 read_corner_libraries ss SS
 read_corner_libraries ff FF
 
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFL* SDFL* DFFASRHQN*}
+# The larger scan flops are barred as well. Slice flops keep their sites, so
+# restore_slice_flops undid every upsizing of one after the repair had counted on
+# it (35 to 120 flops a stage, and -51.2 ps in eco-05); a repair now buffers a
+# flop's output or swaps its flavour instead.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFL* SDFL* DFFASRHQN* SDFHx2_* SDFHx3_* SDFHx4_*}
 
 # SLVT cells are barred like the cells above, except in setup repair (repair_setup).
 set slvt_cells {*_ASAP7_75t_SL}

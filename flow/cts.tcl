@@ -241,7 +241,6 @@ repair_setup -repair_tns 100
 repair_design
 restore_slice_flops
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 global_connect
 

@@ -48,26 +48,6 @@ extract_apart $build/eco_round${round}_input.odb $build/eco_round${round}_before
 report_stage_timing $reports/eco_round${round}_before.txt
 puts [exec head -4 $reports/eco_round${round}_before.txt]
 
-# flop sizes held
-# Slice flops stay at their sites, so a repair that upsizes one is undone by
-# restore_slice_flops after the repair has judged its paths. In eco-05 that put
-# g_lane[1] operand_c[23] back to SDFHx1 LVT with twelve loads (-51.2 ps on the
-# multiply stage after routing). The larger scan flops are barred while the ECO
-# repairs, so that a flop changes only its flavour and the repair buffers its
-# output instead. (A dont_touch on the flops would also stop buffers ahead of their
-# pins, RSZ-3006.)
-set held_sizes {SDFHx2_* SDFHx3_* SDFHx4_*}
-
-# setup repair with SLVT, as in the other stages, with the flop sizes held
-proc eco_repair_setup {args} {
-  unset_dont_use $::slvt_cells
-  set_dont_use $::dont_use
-  set_dont_use $::held_sizes
-  repair_timing -setup {*}$args
-  set_dont_use $::slvt_cells
-  puts "SLVT cells after setup repair: [slvt_count]"
-}
-
 # hold repair in both modes
 # Unlike the earlier stages, the ECO repairs hold only where setup keeps its slack:
 # on extracted parasitics the setup figures are the sign-off's, and a hold buffer
@@ -80,9 +60,6 @@ proc eco_repair_hold {margin} {
   repair_timing -hold -hold_margin $margin
   puts "shift hold after its repair: [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps"
   read_sdc $::env(SDC_FILE)
-  set_dont_use $::dont_use
-  set_dont_use $::slvt_cells
-  set_dont_use $::held_sizes
 }
 
 # detailed route of the rerouted nets
@@ -149,13 +126,9 @@ set rewired {}
 if {$round == 1} {
   set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
 }
-set_dont_use $held_sizes
 repair_design -slew_margin 10 -cap_margin 5
-eco_repair_setup -repair_tns 100 -setup_margin 5
+repair_setup -repair_tns 100 -setup_margin 5
 eco_repair_hold 5
-unset_dont_use $held_sizes
-set_dont_use $::dont_use
-set_dont_use $::slvt_cells
 restore_slice_flops
 
 # Cells that were there before, at their old size, are locked around legalisation,

@@ -3,6 +3,13 @@ set ::clock_tree_built 1
 read_stage cts
 source flow/stage_procs.tcl
 
+# mirroring
+# optimize_mirroring at the end of the clock tree stage gave a different result
+# in each of two runs from the same placed database (24,195 and 24,201 cells), and
+# the global route then diverged. On a database read from disk it repeats exactly,
+# so it runs here.
+optimize_mirroring
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
@@ -33,8 +40,9 @@ report_stage_timing $reports/groute_before_repair.txt
 # parasitics are close to the routed ones.
 # Slew and capacitance keep a margin here, because detailed routing lengthens the
 # nets: signoff-02 found 803 pins over the slew limit after a repair without one.
+# Setup keeps 15 ps as well: route-04 lost 17.7 ps against groute-12.
 repair_design -slew_margin 20 -cap_margin 10
-repair_setup -repair_tns 100
+repair_setup -repair_tns 100 -setup_margin 15
 repair_hold_both_modes 10
 restore_slice_flops
 global_route -start_incremental
