@@ -114,6 +114,102 @@ proc route_eco {} {
   }
 }
 
+# far loads over the slew limit
+# repair_design judges a net by its driver, so a long net whose far loads see the
+# wire's own degradation stays over the limit: bank_data[488] reached 377.8 ps at
+# u_xbar/_3308_/B2 after two rounds, with 231 ps at its driver. Such loads move to a
+# buffer halfway between the driver and them. The limit is lowered by 5% while the
+# violators are listed.
+proc slew_violators {} {
+  set_max_transition 304 [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators -digits 1
+  set text [sta::redirect_string_end]
+  set_max_transition 320 [current_design]
+  set pins {}
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "unparsed slew report line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc repair_far_loads {} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  set sizes {INV {1 2 3 4 5 6 8 11 13} BUF {2 3 4 5 8 10 12}}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {[llength $pin] != 1} {
+      continue
+    }
+
+    # an inverter or buffer over the limit at its own output doubles its drive
+    if {[get_property $pin direction] eq "output"} {
+      set inst [[sta::sta_to_db_pin $pin] getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(INV|BUF)x(\d+)_ASAP7_75t_(S?L)$} $master -> family drive flavour]} {
+        set larger NULL
+        foreach size [dict get $sizes $family] {
+          if {$size >= 2 * $drive} {
+            set larger [[ord::get_db] findMaster ${family}x${size}_ASAP7_75t_$flavour]
+            break
+          }
+        }
+        if {$larger ne "NULL"} {
+          $inst swapMaster $larger
+          puts "far loads: [$inst getName] $master to [$larger getName]"
+        }
+      }
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    dict lappend nets [$net getName] $iterm
+  }
+  set added 0
+  dict for {name loads} $nets {
+    set net [$block findNet $name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} {
+      puts "far loads on $name: no cell drives the net, left alone"
+      continue
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set x 0
+    set y 0
+    foreach iterm $loads {
+      lassign [$iterm getAvgXY] found xl yl
+      set x [expr {$x + $xl / double([llength $loads])}]
+      set y [expr {$y + $yl / double([llength $loads])}]
+    }
+    while {[$block findInst "slew_buffer_$added"] ne "NULL"} {
+      incr added
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L] "slew_buffer_$added"]
+    set output [odb::dbNet_create $block "slew_buffer_${added}_net"]
+    $buffer setLocation [expr {round(($x0 + $x) / 2)}] [expr {round(($y0 + $y) / 2)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts "far loads on $name: [llength $loads] moved to slew_buffer_$added"
+    incr added
+  }
+  global_connect
+}
+
 # cells before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
@@ -127,6 +223,7 @@ if {$round == 1} {
   set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
 }
 repair_design -slew_margin 10 -cap_margin 5
+repair_far_loads
 repair_setup -repair_tns 100 -setup_margin 5
 eco_repair_hold 5
 restore_slice_flops
