@@ -16,7 +16,6 @@ source flow/stage_procs.tcl
 source flow/macro_clocks.tcl
 
 set block [ord::get_db_block]
-set log $build/logs/eco_round$round.log
 
 # net names
 # A net named like an instance (the fanout trees of placement name both alike) is
@@ -66,11 +65,7 @@ proc eco_repair_hold {margin} {
 # The router can stop in its pin access step with DRT-1231 on a pin of a cell that
 # the ECO did not touch, whose neighbour moved or grew. Those pins' nets lose their
 # wires as well and the route runs again, at most twice.
-proc access_point_misses {log offset} {
-  set file [open $log]
-  seek $file $offset
-  set text [read $file]
-  close $file
+proc access_point_misses {text} {
   set pins {}
   foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
     lappend pins $pin
@@ -78,17 +73,21 @@ proc access_point_misses {log offset} {
   return [lsort -unique $pins]
 }
 
+# The log file lags behind the session, so the router's messages
+# are caught in a string.
 proc route_eco {} {
-  global block build reports log
+  global block build reports
   for {set attempt 1} {1} {incr attempt} {
-    set offset [file size $log]
-    if {![catch {
+    utl::teeStringBegin
+    set failed [catch {
       detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
         -drc_report_iter_step 5 -or_seed 42 -verbose 1
-    } message]} {
+    } message]
+    set text [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    set pins [access_point_misses $log $offset]
+    set pins [access_point_misses $text]
     if {$attempt >= 3 || [llength $pins] == 0} {
       error "eco detailed route, attempt $attempt: $message"
     }
