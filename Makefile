@@ -301,9 +301,13 @@ drc-stock:
 own-checks: scan-flush scan-flush-broken reset-x reset-x-broken check-layout check-layout-selftest views views-selftest \
   top-shell top-shell-selftest drc-whole-die drc-whole-die-broken
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and
+# SIGNOFF_ARGS=--release applies the release bars.
+SIGNOFF_ARGS ?=
+
 signoff: $(FINAL)/$(DESIGN).gds
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
