@@ -170,6 +170,46 @@ $(VIEWS_DIR)/$(DESIGN)_%.sdc: constraints/%.sdc $(VIEWS_DIR)/$(DESIGN).spef flow
 $(VIEWS_DIR)/$(DESIGN)_%.lib: $(VIEWS_DIR)/$(DESIGN)_func.sdc $(VIEWS_DIR)/$(DESIGN).spef flow/views_timing.tcl
 	$(call VIEWS_TIMED,timing_$*) env VIEWS_CORNER=$* $(OPENROAD) -log $(VIEWS_WORK)/timing_$*.log flow/views_timing.tcl
 
+# port figures for the integration notes
+# Each corner is reported in a session of its own, with that corner's Liberty
+# only, on the views' database and SPEF. PORT_REPORT_RUN names the run that the
+# figures are cited by.
+PORT_REPORT_RUN ?=
+PORT_REPORT_CORNERS := ss tt ff
+PORT_REPORTS := $(foreach corner,$(PORT_REPORT_CORNERS),$(BUILD)/reports/port_report_$(corner).txt)
+PORT_REPORT_SELFTEST := $(BUILD)/port_report_selftest
+export PORT_REPORT_RUN
+
+.PHONY: port-report port-report-selftest
+
+port-report: $(BUILD)/reports/port_report.txt
+
+$(BUILD)/reports/port_report.txt: $(PORT_REPORTS) flow/port_summary.tcl
+	tclsh flow/port_summary.tcl $@ $(PORT_REPORTS)
+
+$(BUILD)/reports/port_report_%.txt: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN).spef constraints/func.sdc constraints/shift.sdc flow/port_report.tcl
+	mkdir -p $(BUILD)/logs
+	$(call TIMED,port_report_$*) env PORT_REPORT_CORNER=$* $(OPENROAD) -log $(BUILD)/logs/port_report_$*.log flow/port_report.tcl
+
+# A missing SPEF and a func SDC without the input stream's budget must each stop
+# the report with its own message and leave no report behind.
+port-report-selftest: $(VIEWS_ODB) $(VIEWS_DIR)/$(DESIGN).spef constraints/func.sdc flow/port_report.tcl
+	mkdir -p $(PORT_REPORT_SELFTEST)
+	grep -v "s_axis_tdata" constraints/func.sdc > $(PORT_REPORT_SELFTEST)/no_budget.sdc
+	env PORT_REPORT_CORNER=ss PORT_REPORT_RUN=selftest PORT_REPORT_OUT=$(PORT_REPORT_SELFTEST)/spef.txt \
+	  PORT_REPORT_SPEF=$(PORT_REPORT_SELFTEST)/missing.spef \
+	  $(OPENROAD) -log $(PORT_REPORT_SELFTEST)/spef.log flow/port_report.tcl > $(PORT_REPORT_SELFTEST)/spef.out 2>&1; \
+	  status=$$?; test $$status -ne 0 && test ! -e $(PORT_REPORT_SELFTEST)/spef.txt \
+	  && grep "cannot read .*missing.spef" $(PORT_REPORT_SELFTEST)/spef.out \
+	  || { echo "port_report: a missing SPEF did not stop the report (exit $$status)"; exit 1; }
+	env PORT_REPORT_CORNER=ss PORT_REPORT_RUN=selftest PORT_REPORT_OUT=$(PORT_REPORT_SELFTEST)/budget.txt \
+	  PORT_REPORT_FUNC_SDC=$(PORT_REPORT_SELFTEST)/no_budget.sdc \
+	  $(OPENROAD) -log $(PORT_REPORT_SELFTEST)/budget.log flow/port_report.tcl > $(PORT_REPORT_SELFTEST)/budget.out 2>&1; \
+	  status=$$?; test $$status -ne 0 && test ! -e $(PORT_REPORT_SELFTEST)/budget.txt \
+	  && grep "sets no max input delay on s_axis_t" $(PORT_REPORT_SELFTEST)/budget.out \
+	  || { echo "port_report: a func SDC without the input stream budget did not stop the report (exit $$status)"; exit 1; }
+	@echo "port_report: every bad input stopped the report"
+
 # the abstract at the top
 TOP_SHELL_WORK := $(BUILD)/top_shell
 TOP_SHELL_FAULTS := offgrid track

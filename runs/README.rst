@@ -62,6 +62,13 @@ route-04     e94981d  det. route  not timed not timed   not timed  0        0   
 eco-03       e94981d  ECO         -50.9     -1,537      -5.5       n/a      0     not recorded 82,483
 eco-04       e94981d  ECO         stopped   stopped     stopped    n/a      failed not recorded not recorded
 signoff-04   e94981d  sign-off    -58.6     -204        -25.5      n/a      0     23,048       76,509
+eco-05       e94981d  ECO         -51.2     -1,550      -5.7       n/a      0     not recorded not recorded
+eco-06       e94981d  ECO         +7.8      0           +5.1       n/a      0     not recorded 82,558
+signoff-05   e94981d  sign-off    +7.8      0           +5.1       n/a      0     23,107       77,250
+place-10     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
+cts-12       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
+groute-13    e94981d  gl. route   -0.6      -1          -16.1      0        n/a   23,254       82,424
+route-05     e94981d  det. route  +3.1      0           -5.9       0        0     not recorded 82,424
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -163,3 +170,22 @@ failed``.
   (``eco_03.rst``), and the full sign-off run of ``route-04`` without an ECO
   round (``signoff_04.rst``, ``signoff_04_paths.txt``). ``routed.png`` is
   now from ``signoff-04``'s final database.
+
+- ``eco-05``, ``eco-06`` and ``signoff-05``: the one-round ECO of commit
+  82f0a0c on ``route-04``, whose restored slice flop cost -51.2 ps, the
+  two-round ECO of commit 975e111 on ``route-04`` (``eco_05.rst``), and the
+  sign-off command's run on ``eco-06``, which met setup and hold and missed
+  slew on six pins (``signoff_05.rst``). Their routed database comes from a
+  clock tree stage that does not repeat, so the own checks were not run on
+  it.
+
+- ``place-10`` to ``route-05``: a clean clone of commit e7851ad, 8 threads,
+  with the larger scan flops barred in every repair, mirroring at the start
+  of global route and 15 ps of setup margin there (``eco_05.rst``). No
+  repair put back a slice flop. ``route-05`` took 4,321 s and 32.1 GB, with
+  0 violations and 0 antenna violations; its timing is the ECO stage's
+  extraction before round 1.
+
+``.ci/run`` on a clean clone of commit c021a99, with an empty HOME, took 35
+minutes beside the detailed route of ``route-05`` and ended ``4 passed, 0
+failed``.

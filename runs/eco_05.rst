@@ -1,0 +1,73 @@
+ECO stage in two rounds, and a flow that repeats
+================================================
+
+eco-05
+------
+
+eco-05 was one round on route-04 with only unchanged cells locked around
+legalisation (commit 82f0a0c). It routed clean and legalised without
+overlaps, but it did not improve setup:
+
+======================================== ============== ==============
+Figure (SS, extracted)                   before         after
+======================================== ============== ==============
+setup                                    -58.6 ps       -51.2 ps
+setup TNS                                -204.1 ps      -1,549.5 ps
+hold                                     -25.5 ps       -5.7 ps
+slice flops put back after the repair                   13
+======================================== ============== ==============
+
+The worst path is the same as eco-03's. ``g_lane[1].u_lane/operand_c[23]``
+drives twelve loads (23.3 fF), and after the repair had upsized it,
+``restore_slice_flops`` put back SDFHx1 in LVT, with 297.6 ps of output slew
+and 179.3 ps from clock to output::
+
+    17.8    0.0  427.2 ^ g_lane[1].u_lane/operand_c[23]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    297.6  179.3  606.6 ^ g_lane[1].u_lane/operand_c[23]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+    ...
+                  1558.2 ^ g_lane[1].u_lane/multiply_sum[48]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                   -51.2   slack (VIOLATED)
+
+The earlier stages had the same fault. The clock tree and global route
+stages put back 35 to 120 slice flops after their repairs (cts-10,
+groute-12), so part of the setup that those repairs reported was never in
+the database. The larger scan flops (SDFHx2 to SDFHx4) are now barred in
+every repair, and a repair buffers a flop's output or swaps its flavour
+instead. Only 48 flops had a larger size in signoff-04's netlist, none of
+them a slice flop.
+
+The hold misses after eco-05 (``u_bank_w3/u_ram/addr_in`` at FF, -5.7 ps) are
+not a measurement to trust. The macro clock buffers' output nets had the
+names of their buffers, so the SPEF reader took their inner nodes for
+instance pins (``STA-1652 ... pin u_bank_w3/u_ram_clock_delay1:8 not
+found``) and dropped those nets' wires. The nets now take a suffix.
+
+Two rounds
+----------
+
+The stage now runs in two rounds, each in a session of its own
+(``ECO_ROUND``), so that the detailed router's memory from round 1 is freed
+before round 2. Round 1 starts from the routed database and places the macro
+clocks. Round 2 starts from round 1's routed database on freshly extracted
+parasitics and mends what round 1 judged on bare nets. Hold is repaired only
+where setup keeps its slack, and setup keeps 5 ps. When the detailed router
+stops with ``DRT-1231`` on a pin of an untouched cell, that cell's nets lose
+their wires and the route runs again, at most twice.
+
+Repeatable flow
+---------------
+
+A clean clone of be6be49 built groute to -77.6 ps setup and -33.2 ps hold,
+against groute-12's -40.9 ps and -28.0 ps from the same commit. The
+placed databases of the two builds are identical, byte for byte, and the
+clock tree stage's logs differ in one line only::
+
+    < [INFO DPL-0020] Mirrored 24195 instances
+    > [INFO DPL-0020] Mirrored 24201 instances
+
+Two more runs of the clock tree stage from the same placed database gave
+identical databases before ``optimize_mirroring`` and different ones after
+it. The same command on a database read from disk repeated exactly in three
+runs (24,194 cells mirrored each time). Mirroring now runs at the start of
+the global route stage, on the clock tree stage's database as read from
+disk.

@@ -158,3 +158,10 @@ hand-off views into `build/annaba_fls/views/`, and `make signoff` rebuilds
 everything from a clean checkout, runs `signoff` in full and then the own
 checks (`make own-checks`). `make final FINAL_FROM=route` takes the routed
 database without the ECO round, as `signoff-01` did.
+
+`make port-report PORT_REPORT_RUN=NAME` measures the port slacks, clock
+insertion delay and scan chains of the integration notes on the final
+database and the SPEF of the views, one session for each of SS, TT and FF,
+into `build/annaba_fls/reports/port_report.txt`. `make port-report-selftest`
+shows that it stops on a missing SPEF and on a func SDC without the input
+stream's budget.
