@@ -326,14 +326,25 @@ drc-whole-die: $(DRC_GDS)
 drc-whole-die-broken: $(DRC_GDS)
 	$(PYTHON_EXE) checks/drc/whole_die.py --gds $(DRC_GDS) --work $(CHECKS)/drc_whole_die_broken --broken; test $$? -eq 1
 
-# The rules that a stock block breaks come from the flow's own gcd, routed in ASAP7, and
-# from a cell sampler of every LVT and SLVT kit cell, which the check builds itself.
+# The rules that a stock block breaks come from the flow's own gcd, routed in ASAP7, from
+# two units of the block (a multiply-add lane and the tile sequencer) routed by the flow's
+# own scripts with the platform's defaults, which have the routing density on M2 to M5 that
+# gcd lacks, and from a cell sampler of every LVT and SLVT kit cell, which the check builds
+# itself.
 drc-stock:
 	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
 	  WORK_HOME=$(abspath $(DRC_STOCK_WORK)) NUM_CORES=4
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath checks/drc/lane/config.mk) \
+	  WORK_HOME=$(abspath $(DRC_STOCK_WORK)/lane) NUM_CORES=4
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath checks/drc/sequencer/config.mk) \
+	  WORK_HOME=$(abspath $(DRC_STOCK_WORK)/sequencer) NUM_CORES=4
 	$(PYTHON_EXE) checks/drc/whole_die.py --gds $(DRC_STOCK_WORK)/results/asap7/gcd/base/6_final.gds \
 	  --work $(DRC_STOCK_WORK)/drc --record checks/drc/stock_rules.toml \
-	  --source "make drc-stock: designs/asap7/gcd of the flow, built with its own config.mk and NUM_CORES=4"
+	  --source "make drc-stock: designs/asap7/gcd of the flow, built with its own config.mk and NUM_CORES=4" \
+	  --routed-gds $(DRC_STOCK_WORK)/lane/results/asap7/fls_lane/base/6_final.gds \
+	  --routed-source "make drc-stock: rtl/fls_lane.sv through the flow's own scripts with checks/drc/lane/config.mk and NUM_CORES=4" \
+	  --routed-gds $(DRC_STOCK_WORK)/sequencer/results/asap7/fls_sequencer/base/6_final.gds \
+	  --routed-source "make drc-stock: rtl/fls_sequencer.sv and its units through the flow's own scripts with checks/drc/sequencer/config.mk and NUM_CORES=4"
 
 # the whole level, outside CI
 # The own checks run after the sign-off command, each on the final database or
