@@ -71,3 +71,31 @@ it. The same command on a database read from disk repeated exactly in three
 runs (24,194 cells mirrored each time). Mirroring now runs at the start of
 the global route stage, on the clock tree stage's database as read from
 disk.
+
+eco-07
+------
+
+eco-07 is the two-round ECO stage on route-05, the repeatable run from a
+clean clone (round 1 with the stage of commit c021a99, round 2 with that of
+commit 59e4801, which differ only in how a DRT-1231 stop is read). Round 1
+moved the far loads of six nets to buffers of their own, and every macro
+fell within its window with its own clock buffer alone.
+
+=========================================== =============== =============== ===============
+Figure (SS, extracted in the stage)         route-05        after round 1   after round 2
+=========================================== =============== =============== ===============
+setup                                       +3.1 ps         +5.3 ps         +5.3 ps
+hold                                        -5.9 ps         -3.0 ps         +5.1 ps
+slew pins over                              13              0               0
+cells added                                                 151             20
+nets rerouted                                               293             37
+run time, peak memory                                       1,761 s, 35.0 GB 3,026 s, 34.6 GB
+=========================================== =============== =============== ===============
+
+Round 2's detailed route stopped once in its pin access step::
+
+    eco detailed route, attempt 1: DRT-1231 on g_lane\[1\].u_lane/multiply_carry\[52\]$_DFF_P_/SE; 5 nets of their cells lose their wires
+
+and the second attempt routed clean, with 0 violations and 0 antenna
+violations. No slice flop was put back in either round, and the SLVT share
+stayed at 152 cells (0.20%).

@@ -10,53 +10,51 @@ is one flat ASAP7 block at 850 MHz with nine SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-The picture is the final database of run `signoff-04` at three lanes: the
+The picture is the final database of run `signoff-06` at three lanes: the
 seven 256 x 128 banks along the north edge, the staging pair in the
 north-west corner, and the slice band south of the macros, where the row
 buffer's four entry positions alternate with the three lanes. The placed
 picture of `place-06` is `runs/placed.png`.
 
-**Status: not signed off.** The RTL is frozen at commit e94981d. The third
-three-lane routed database (`route-04`, no routing violation), whose clock
-tree splits the long leaves of the gated branches, was signed off in full as
-`signoff-04` without an ECO round: SIGNOFF FAIL, with 24 checks passing and
-the clock slew closed (55.8 ps at TT against 60 ps). Setup misses by 58.6 ps
-on 16 endpoints, hold by 25.5 ps at FF on 179 endpoints, and slew on 111
-pins at SS, because the ECO round that repairs them has not yet given a
-database that signs off (`runs/eco_03.rst`); each is a row of
-`signoff/pending`.
+**Status: not signed off, one clock slew item from it.** The RTL is frozen
+at commit e94981d. `signoff-06` is the full sign-off run of a clean clone of
+commit 7336053, built from an empty build folder at 8 threads through the
+two-round ECO stage (`eco-07`): SIGNOFF FAIL, with setup, hold, slew,
+capacitance, DRC, LVS, equivalence, the RTL comparison and gate simulation
+passing in both modes at every corner. The clocks check fails because the
+register clock slew at TT reaches 60.3 ps against 60 ps on four clock pins
+of the issue queue (`signoff/pending`). The records are `runs/eco_05.rst`
+and `runs/signoff_06.rst`.
 
 ## Targets and measured results
 
-Figures are from the RTL of commit e94981d (frozen), the clock tree stage of
-commit 9fddba8 and the flow of commit 0cc5640, in the runs named;
-`runs/README.rst` has the table of runs and `runs/signoff_04.rst` the
-sign-off run.
+Figures are from `signoff-06` (a clean clone of commit 7336053, RTL of
+commit e94981d) and the runs named; `runs/README.rst` has the table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | -58.6 ps on 16 endpoints | signoff-04 |
-| Setup, `shift` | 10 ns | met (+3.6 ns at SS) | signoff-04 |
-| Hold, SS, TT and FF | slack 0 | -25.5 ps at FF on 179 endpoints (-9.2 ps at TT, -1.1 ps at SS), the same in both modes | signoff-04 |
-| Port register skew | 5% of the period (58.8 ps) | met | signoff-04 |
-| Clock slew at TT | 60 ps | 55.8 ps | signoff-04 |
-| Slew and capacitance | Liberty's limits | slew 435.5 ps on 111 pins at SS, 2 pins at TT; capacitance met | signoff-04 |
-| DRC | no rule beyond a stock block's | 0 markers in the sampled windows | signoff-04 |
-| LVS, routing | clean | clean | signoff-04 |
-| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-04 |
-| Static IR drop | 3% per rail | 0.959% | signoff-04 |
-| Power, TT, workload | estimate | 76.3 mW | signoff-04 |
-| Solve, full window | 37,333 cycles at three lanes (28,000 x 4/3) | 32,604 | signoff-04, model-02 |
-| Marginalization | 16,000 cycles at three lanes (12,000 x 4/3) | 14,554 | signoff-04, model-02 |
-| Placed cells | about 52,000 | 76,509 with 5,299 taps and the 9 macros (66,776 synthesized) | signoff-04, synth-05 |
+| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +5.3 ps (+327.3 ps at TT, +389.4 ps at FF) | signoff-06 |
+| Setup, `shift` | 10 ns | met (+3.6 ns at SS) | signoff-06 |
+| Hold, SS, TT and FF | slack 0 | +19.6 ps at SS, +11.0 ps at TT, +5.1 ps at FF, the same in both modes | signoff-06 |
+| Port register skew, `func` | 5% of the period (58.8 ps) | 47.4 ps at SS, 37.2 ps at TT, 32.6 ps at FF | signoff-06 |
+| Clock slew at TT | 60 ps | 60.3 ps on 4 of 15,229 register clock pins | signoff-06 |
+| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-06 |
+| DRC | no rule beyond a stock block's | 0 markers in the sampled windows (82 of 408); whole-die check in `signoff/pending` | signoff-06 |
+| LVS, routing | clean | clean | signoff-06 |
+| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-06 |
+| Static IR drop | 3% per rail | 0.960% (VDD), 0.901% (VSS) | signoff-06 |
+| Power, TT, workload | estimate | 76.4 mW | signoff-06 |
+| Solve, full window | 37,333 cycles at three lanes (28,000 x 4/3) | 32,604 | signoff-06, model-02 |
+| Marginalization | 16,000 cycles at three lanes (12,000 x 4/3) | 14,554 | signoff-06, model-02 |
+| Placed cells | about 52,000 | 77,287 (66,776 synthesized) | signoff-06, synth-05 |
 | Starting utilization | 52% | 52.0% (synth-03), 51.81% with the present synthesis | synth-03, synth-05 |
-| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-04 |
-| Global route overflow | 0 before detailed routing | 0 | groute-12 |
-| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-04 |
-| Slice registers from their sites | 2 um after routing | all within, layout check item 4 | signoff-04 |
-| SLVT share | at most 25% | 125 cells, 0.16% | signoff-04 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-04 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-04 |
+| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-06 |
+| Global route overflow | 0 before detailed routing | 0 | groute-13 |
+| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-06 |
+| Slice registers from their sites | 2 um after routing | all within, layout check item 4 | signoff-06 |
+| SLVT share | at most 25% | 152 cells, 0.20% | eco-07 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-06 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-06 |
 
 ## What is closed and open
 
@@ -74,47 +72,40 @@ Closed:
 - the self-checking testbench (`tb/`): twelve runs pass bit-exact with the
   model's counts, with the split-word and row-buffer assertions bound in
   (`make bench-assertions`), and the four-lane workload (`make bench-lanes4`),
-- synthesis, floorplan on the frozen outline, power grid, scan swap and
-  stitching, the new slice band and placement at three lanes, with global
-  route on the placed database (`make groute-place`),
-- the flow stages from clock tree to GDS, as run on the three-lane layout
-  (`route-04`), the ECO stage excepted; hold is repaired in both modes from
-  the clock tree on, and the long clock leaves of the gated branches are
-  split after the scan chain walk (`runs/cts_03.rst`), which closed the
-  clock slew,
+- the flow from synthesis to GDS, with the two-round ECO stage that repairs
+  slew, setup and hold on extracted parasitics and gives each macro its own
+  clock buffer; the mirroring that made two builds of one commit diverge now
+  runs where it repeats (`runs/eco_05.rst`),
+- timing closure: setup and hold met in `func` and `shift` at SS, TT and FF,
+  slew and capacitance clean (`signoff-06`),
 - the project's own checks, each seen to fail on a broken input: the scan
-  shift simulation and the four-state reset simulation (`checks/`; both
-  pass on `signoff-04`'s netlist), the CI floorplan check
-  (`flow/check_floorplan.tcl`), the layout check (`flow/check_layout.tcl`),
-  the view check (`flow/check_views.tcl`), the abstract check at the top
-  (`flow/top_shell.tcl`, `make top-shell`) and the whole-die DRC check
-  (`checks/drc/whole_die.py`, `make drc-whole-die`), whose stock rules come
-  from the flow's gcd block and a sampler of every kit cell.
+  shift simulation and the four-state reset simulation (`checks/`), the CI
+  floorplan check (`flow/check_floorplan.tcl`), the layout check
+  (`flow/check_layout.tcl`), the view check (`flow/check_views.tcl`), the
+  abstract check at the top (`flow/top_shell.tcl`, `make top-shell`) and
+  the whole-die DRC check (`checks/drc/whole_die.py`, `make
+  drc-whole-die`); on `signoff-06`'s database the scan flush, the reset simulation, the layout check (every item, the macro clocks included), the view check and the abstract check at the top pass, and each fails on its broken input,
+- the port report of the integration notes (`make port-report`), whose
+  figures in `doc/integration.rst` are still those of the trial database
+  `signoff-05`.
 
 Open (the misses with a figure are rows of `signoff/pending`):
-- closure of the three-lane block from `signoff-04`: setup at the issue
-  queue's clock gate enables and in the lanes' multiply stage, hold at FF,
-  and slew on bank read data and crossbar nets. The ECO stage now routes
-  clean (the detailed route had failed because of extraction in the same
-  session), but its one round left setup at -50.9 ps after routing and
-  three overlapping cells, and a second round stopped on a pin without
-  access point (`runs/eco_03.rst`); the overlap is fixed in the flow and
-  not yet run,
-- the layout check's macro clock item, which fails on `signoff-04`'s
-  database (route-04, without the ECO round's macro clock buffers),
-- the whole-die DRC check, which fails on `signoff-04`'s GDS: besides rules
-  that lie in kit cells, it reads markers of M4.S.5 (6,806), M5.S.5 (548),
-  M4.S.3, M4.S.4, M1.S.6 and M1.S.4-5 on routing and cell edges, and of
-  V7.M8.AUX.2 (55,169) at the power grid's M7 to M8 vias, which its stock
-  evidence cannot yet judge; the drc check of the sign-off command reads
-  0 violations in its sampled windows (`signoff/pending`),
-- the global route stage does not repeat exactly: a clean clone of commit
-  be6be49 ran ten extra overflow iterations where groute-12 ran five, and
-  ended at -77.6 ps setup and -33.2 ps hold against -40.9 ps and -28.0 ps,
-- release 1.0, which waits for a signed-off database; the hand-off views of
-  `signoff-03`'s database pass the view check, and the abstract check at the
-  top passes on them and fails on both planted faults (`runs/signoff_03.rst`),
-- the area: 76,509 placed cells against about 52,000 (`runs/synth_03.rst`),
+- the register clock slew at TT, 0.3 ps over its limit on four clock pins of
+  the issue queue in `signoff-06` (55.8 ps in `signoff-05`). A faster leaf
+  buffer there is the next ECO step,
+- the whole-die DRC check fails on V7.M8.AUX.2 at the power grid's M7 to M8
+  vias. The deck tests that rule on the cut's edges along the M8 wire, as it
+  does V5.M6.AUX.2, which flags every grid V5 of the flow's own gcd block,
+  and no 32 nm V7 under an M8 of at least 40 nm meets either form of the
+  rule (`checks/README.rst`). Every other rule with markers is stock by the
+  gcd block, two units of the block routed by the flow's own scripts, or
+  the cell sampler,
+- a second build of the same commit, to show that the whole flow repeats;
+  only the mirroring step and the stages up to placement have been shown to,
+- release 1.0, which waits for SIGNOFF PASS; `signoff run --release` has
+  not been run,
+- the area: 77,287 placed cells against about 52,000
+  (`runs/synth_03.rst`),
 - five surviving mutants, shown unreachable by probes but not proved
   (`runs/bench_02.rst`).
 
