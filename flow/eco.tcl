@@ -1,6 +1,6 @@
 # ECO stage: repair on extracted parasitics and an incremental route, in two rounds
-# Round 1 starts from the routed database, gives each macro its own clock buffer and
-# repairs slew, setup and hold; round 2 starts from round 1's routed result, on
+# Round 1 starts from the routed database, gives each macro its own clock buffer,
+# moves far clock leaf buffers to their registers and repairs slew, setup and hold; round 2 starts from round 1's routed result, on
 # freshly extracted parasitics, and mends what round 1 judged on nets that had no
 # parasitics yet (its new buffers, the rewired clock nets). Each round is a session
 # of its own (ECO_ROUND = 1 or 2), so that the detailed router's memory of round 1
@@ -209,18 +209,87 @@ proc repair_far_loads {} {
   global_connect
 }
 
+# clock leaf buffers beside their registers
+# The tree builder puts a gated branch's leaf buffers on the tap points of its H-tree,
+# and with the few registers of such a branch a tap can lie far from the registers
+# that its leaf drives: in cts-12, 296 of 1,882 register leaves had their buffer over
+# 10 um from their loads' centre, 27 over 20 um and 7 over 40 um. Such a leaf runs
+# its whole length on M2 and M3 into a dozen clock pins; the buffer of
+# g_queue[4].entry_clk sat 41 um from its 13 registers, whose pins read 60.3 ps at TT
+# in signoff-06 with 14.5 ps at the buffer. A leaf whose worst register clock pin
+# reads over limit (ps, slow corner, extracted) and whose buffer lies over distance
+# (um) from its loads' centre has the buffer moved to that centre, so that the long
+# wire feeds one buffer input in place of the registers. Round 1 moves them, so that
+# round 2 judges the result on extracted parasitics; round 2 only lists what is left.
+proc clock_leaves_over {limit} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      set name [$net getName]
+      if {![dict exists $nets $name] || [dict get $nets $name] < $slew} {
+        dict set nets $name $slew
+      }
+    }
+  }
+  return $nets
+}
+
+proc place_leaf_buffers_at_loads {limit distance move} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved 0
+  dict for {name slew} [clock_leaves_over $limit] {
+    set net [$block findNet $name]
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        set dx $x
+        set dy $y
+      } else {
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      puts [format "clock leaf %s: %.1f ps, not driven by a buffer, left alone" $name $slew]
+      continue
+    }
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys])}]
+    set off [expr {(abs($dx - $cx) + abs($dy - $cy)) / double($dbu)}]
+    if {!$move || $off <= $distance} {
+      puts [format "clock leaf %s: %.1f ps, buffer %.1f um from its %d loads, left alone" $name $slew $off [llength $xs]]
+      continue
+    }
+    lassign [$driver getLocation] x0 y0
+    $driver setLocation [expr {round($x0 + $cx - $dx)}] [expr {round($y0 + $cy - $dy)}]
+    puts [format "clock leaf %s: %.1f ps, %s moved %.1f um to its %d loads" $name $slew [$driver getName] $off [llength $xs]]
+    incr moved
+  }
+  puts "clock leaf buffers moved: $moved"
+}
+
 # cells before the repair
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# repair: macro clocks (round 1), slew, capacitance and fanout, setup, then hold
+# repair: macro clocks and clock leaf buffers (round 1), slew, capacitance and
+# fanout, setup, then hold
 global_route -start_incremental
 set rewired {}
 if {$round == 1} {
   set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
 }
+place_leaf_buffers_at_loads 48 10 [expr {$round == 1}]
 repair_design -slew_margin 10 -cap_margin 5
 repair_far_loads
 repair_setup -repair_tns 100 -setup_margin 5
