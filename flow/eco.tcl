@@ -73,11 +73,23 @@ proc access_point_misses {text} {
   return [lsort -unique $pins]
 }
 
+# The router writes its report only when violations are left.
+proc route_violations {file} {
+  if {![file exists $file]} {
+    return 0
+  }
+  set stream [open $file]
+  set count [regexp -all -line {^violation type:} [read $stream]]
+  close $stream
+  return $count
+}
+
 # The log file lags behind the session, so the router's messages
 # are caught in a string.
 proc route_eco {} {
   global block build reports
   for {set attempt 1} {1} {incr attempt} {
+    file delete -force $reports/eco_drc.rpt
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
@@ -85,6 +97,12 @@ proc route_eco {} {
     } message]
     set text [utl::teeStringEnd]
     if {!$failed} {
+      # A route that ends with violations is not a routed database: eco-08's
+      # round 1 wrote one with 14 shorts, and round 2 stopped in extraction.
+      set violations [route_violations $reports/eco_drc.rpt]
+      if {$violations > 0} {
+        error "eco detailed route, attempt $attempt: $violations violations left ($reports/eco_drc.rpt)"
+      }
       return
     }
     set pins [access_point_misses $text]
@@ -218,8 +236,8 @@ proc repair_far_loads {} {
 # g_queue[4].entry_clk sat 41 um from its 13 registers, whose pins read 60.3 ps at TT
 # in signoff-06 with 14.5 ps at the buffer. A leaf whose worst register clock pin
 # reads over limit (ps, slow corner, extracted) and whose buffer lies over distance
-# (um) from its loads' centre has the buffer moved to that centre, so that the long
-# wire feeds one buffer input in place of the registers. Round 1 moves them, so that
+# (um) from its loads' centre has the buffer moved beside the load nearest that
+# centre, so that the long wire feeds one buffer input in place of the registers. Round 1 moves them, so that
 # round 2 judges the result on extracted parasitics; round 2 only lists what is left.
 proc clock_leaves_over {limit} {
   set block [ord::get_db_block]
@@ -268,9 +286,22 @@ proc place_leaf_buffers_at_loads {limit distance move} {
       puts [format "clock leaf %s: %.1f ps, buffer %.1f um from its %d loads, left alone" $name $slew $off [llength $xs]]
       continue
     }
+    # The buffer goes to the load pin nearest the loads' centre, not to the centre
+    # itself: the write registers of a bank lie on both sides of its macro, and in
+    # eco-08 the centre put two buffers on the macro, where the legaliser left them.
+    set tx ""
+    foreach x $xs y $ys {
+      set d [expr {abs($x - $cx) + abs($y - $cy)}]
+      if {$tx eq "" || $d < $best} {
+        set best $d
+        set tx $x
+        set ty $y
+      }
+    }
     lassign [$driver getLocation] x0 y0
-    $driver setLocation [expr {round($x0 + $cx - $dx)}] [expr {round($y0 + $cy - $dy)}]
-    puts [format "clock leaf %s: %.1f ps, %s moved %.1f um to its %d loads" $name $slew [$driver getName] $off [llength $xs]]
+    $driver setLocation [expr {round($x0 + $tx - $dx)}] [expr {round($y0 + $ty - $dy)}]
+    puts [format "clock leaf %s: %.1f ps, %s moved %.1f um, beside the load nearest the centre of its %d loads" \
+      $name $slew [$driver getName] [expr {(abs($dx - $tx) + abs($dy - $ty)) / double($dbu)}] [llength $xs]]
     incr moved
   }
   puts "clock leaf buffers moved: $moved"
@@ -312,6 +343,7 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # nets of new, resized or moved cells lose their wires
 set touched [dict create]
