@@ -327,13 +327,14 @@ repair_setup -repair_tns 100 -setup_margin 5
 eco_repair_hold 5
 restore_slice_flops
 
-# Cells that were there before, at their old size, are locked around legalisation,
-# so that only new and resized cells move. A resized cell left locked overlapped its
-# neighbour in eco-03.
+# Cells that were there before, at their old size and place, are locked around
+# legalisation, so that only new, resized and moved cells move. A resized cell left
+# locked overlapped its neighbour in eco-03, and in eco-08 the moved clock leaf
+# buffers, locked off their sites, were never legalised.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
