@@ -69,6 +69,12 @@ place-10     e94981d  placement   +49.4     0           -16.2      not run  n/a 
 cts-12       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
 groute-13    e94981d  gl. route   -0.6      -1          -16.1      0        n/a   23,254       82,424
 route-05     e94981d  det. route  +3.1      0           -5.9       0        0     not recorded 82,424
+eco-07       e94981d  ECO         +5.3      0           +5.1       n/a      0     not recorded 82,595
+signoff-06   e94981d  sign-off    +5.3      0           +5.1       n/a      0     23,115       77,287
+eco-08       e94981d  ECO         stopped   stopped     stopped    n/a      14    not recorded not recorded
+place-11     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
+cts-13       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
+groute-14    e94981d  gl. route   -8.2      -17         -17.5      3        n/a   23,275       82,526
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -189,3 +195,35 @@ failed``.
 ``.ci/run`` on a clean clone of commit c021a99, with an empty HOME, took 35
 minutes beside the detailed route of ``route-05`` and ended ``4 passed, 0
 failed``.
+
+- ``eco-07`` and ``signoff-06``: the two-round ECO on ``route-05`` and the
+  sign-off command's full run on it, which failed on the register clock slew
+  at TT alone (``eco_05.rst``, ``signoff_06.rst``). The DRC count of eco-07 is
+  the detailed router's; its cell count is taken from its database.
+
+- ``eco-08``: the ECO stage of commit 5338a84 on ``route-05``, the first with
+  the move of far clock leaf buffers. Its round 1 left the moved buffers off
+  their sites and routed with 14 shorts at the ``u_bank_w3`` macro (the DRC
+  column is the router's), and round 2 stopped in extraction; both faults
+  are fixed in the stage (``eco_05.rst``).
+
+- ``place-11`` to ``groute-14``: a second clean clone (commit 5338a84, whose
+  stages up to global route equal those of ``place-10`` to ``groute-13``),
+  built from an empty build folder at 8 threads beside ``eco-08`` and a CI
+  run. Synthesis, floorplan, power grid, scan and slices gave identical
+  databases. The global placement database differs from ``place-10``'s in
+  42 bytes, while every cell's master, place and orientation and every net
+  are the same: only the order of objects inside the database differs. The
+  placed and clock tree databases likewise hold the same cells, places and
+  nets in another order, and their reports read the same figures, but
+  ``optimize_mirroring`` at the start of global route mirrored 24,312 cells
+  against 24,310, and global route ended at -8.2 ps and -17.5 ps with 3
+  overflows after ten extra iterations, against ``groute-13``'s -0.6 ps,
+  -16.1 ps and 0. So a build of one commit does not repeat exactly: the
+  timing-driven global placement's trial buffering, which creates and removes
+  cells on 8 threads, is the likely source of the order, and mirroring then
+  depends on it. Detailed routing was not started from ``groute-14``.
+
+``.ci/run`` on a clean clone of commit 5338a84, with an empty HOME, took 30
+minutes beside ``eco-08`` and the second clone's placement, and ended ``4
+passed, 0 failed``.

@@ -99,3 +99,62 @@ Round 2's detailed route stopped once in its pin access step::
 and the second attempt routed clean, with 0 violations and 0 antenna
 violations. No slice flop was put back in either round, and the SLVT share
 stayed at 152 cells (0.20%).
+
+Clock leaf buffers
+------------------
+
+signoff-06 failed on the register clock slew at TT alone: 60.271 ps on four
+pins of the leaf of ``g_queue[4].entry_clk`` in the issue queue. Read on the
+sign-off command's TT parasitics, the leaf's BUFx12f drives 13 registers with
+14.5 ps at its output, and the far pin sees 54.4 ps after 16 ps of wire delay:
+the net is 37 um of M3 and 27 um of M2 with 50 vias, because the buffer sits
+41 um from the centre of its registers, which lie within 14 x 5 um. The
+other pins near the limit are alike: every leaf with a register clock pin
+over 45 ps at TT has its buffer 31 to 62 um from its loads, save one net of
+five loads spread over 44 x 26 um (55.4 ps).
+
+The buffers were placed so by the clock tree builder: in cts-12, before any
+later stage, 296 of 1,882 register leaves have their buffer over 10 um from
+their loads' centre, 27 over 20 um and 7 over 40 um. The builder puts a gated
+branch's leaf buffers on the tap points of its H-tree, which for the dozen
+registers of a gated branch can lie far off, and the split of long leaves in
+the clock tree stage moves a buffer only when its leaf spans over 40 um.
+
+The ECO stage now moves such a buffer in round 1, so that round 2 judges the
+result on extracted parasitics: a leaf whose worst register clock pin reads
+over 48 ps at SS on the extracted parasitics (the TT limit less 12 ps, with
+SS reading about 3 ps above TT on these wire-bound nets) and whose buffer
+lies over 10 um from its loads' centre. The long wire then feeds one buffer
+input in place of a dozen clock pins. The same move at the clock tree stage
+would mend every such leaf before routing, but needs a full run from the
+clock tree stage.
+
+eco-08
+------
+
+eco-08 ran the stage of commit 5338a84 on route-05. Round 1 moved eight leaf
+buffers, 31 to 62 um each, to their loads' centre, and its detailed route
+ended with 14 violations, all shorts on M1 to M3 at the ``u_bank_w3`` macro.
+Round 2 stopped in its extraction::
+
+    [ERROR ODB-0390] order_wires failed: net clknet_4_6__leaf_u_bank_w3\/u_gate_write.gclk, shorts to another term at wire point (109953 138699)
+
+Two faults of the stage showed:
+
+- The stage locked every cell of unchanged size around legalisation, so the
+  eight moved buffers, off their sites, were never legalised:
+  ``check_placement`` on round 1's database fails with DPL-0006 on exactly
+  those eight. Three of them, the leaves of the bank's write registers, had
+  their centre on the macro, since those registers lie on both sides of it.
+  Cells are now locked only at their old size and place, a moved buffer goes
+  beside the load nearest its loads' centre, and ``check_placement`` runs
+  after legalisation.
+- Round 1 wrote its database with 14 routing violations left, since only an
+  error of the router stopped the stage. A round whose detailed route leaves
+  violations now fails.
+
+A session on route-05's database with the corrected move and lock, without
+the macro clock step and the repair, moved twelve buffers (the eight and four
+that drive macro clock pins before that step) beside their loads;
+legalisation displaced cells by 7.6 um in all, and ``check_placement``
+passed.

@@ -17,8 +17,13 @@ The clocks check fails on the register clock slew at TT alone::
     fail slew/func/TT: 60.271 ps (at most 60), u_sequencer/u_issue/queue[550]$_DFF_P_/CLK; 4 of 15229 pins over
 
 The pin sits on a leaf of the issue queue's gated branch
-``g_queue[4].entry_clk`` (a BUFx12f with 13 registers within 6 um). The same
-pin read 55.8 ps in signoff-05; the cause of the difference is not yet read.
+``g_queue[4].entry_clk``, whose BUFx12f lies 41 um from the centre of its 13
+registers (an earlier version of this record said 6 um, from a coordinate
+read at the wrong database unit). The leaf runs its length on M2 and M3:
+14.5 ps at the buffer, 54.4 ps and 16 ps of wire delay at the pin on the
+sign-off parasitics at TT. The same pin read 55.8 ps in signoff-05, where
+that leaf's route also used a little M4. The cause and its fix are in
+``eco_05.rst`` (clock leaf buffers).
 
 ================================ ============== ==============
 Figure                           signoff-05     signoff-06
@@ -53,6 +58,14 @@ Own checks on the final database
 - View check: VIEWS CHECK PASS on the views of this database, and its
   self-test fails on the broken views.
 - Abstract check at the top: TOP SHELL PASS, and both planted faults fail.
-- Whole-die DRC: the run on this GDS had not finished when this record was
-  written, so its result is not read here (``signoff/pending``).
+- Whole-die DRC: DRC WHOLE DIE FAIL on this GDS, run later from a saved
+  copy of it with the check as of commit c6275f4, in 4,532 s on 4 threads:
+  258 rules checked, 16 with markers, one failing, V7.M8.AUX.2 with 55,169
+  markers at the power grid's M7 to M8 vias, the same count as on
+  signoff-04's GDS. The other 15 rules with markers are stock by the gcd
+  block, the two units routed by the flow's own scripts, or the cell
+  sampler, and are counted, not failed (``signoff/pending``)::
+
+      rules checked 258, with markers 16, failing 1; markers 181737, of them 126568 on stock rules
+      DRC WHOLE DIE FAIL
 - ``signoff run --release`` was not run.

@@ -91,8 +91,17 @@ Closed:
 
 Open (the misses with a figure are rows of `signoff/pending`):
 - the register clock slew at TT, 0.3 ps over its limit on four clock pins of
-  the issue queue in `signoff-06` (55.8 ps in `signoff-05`). A faster leaf
-  buffer there is the next ECO step,
+  the issue queue in `signoff-06` (55.8 ps in `signoff-05`). The cause is
+  read: the clock tree builder put that leaf's buffer 41 um from its 13
+  registers (296 of 1,882 register leaves have theirs over 10 um away), so
+  the leaf runs 64 um on M2 and M3. The ECO stage now moves such buffers
+  beside their loads in round 1 (`runs/eco_05.rst`); ECO_RUN_PLACEHOLDER,
+- a build of one commit does not repeat exactly: a second clean clone
+  (`place-11` to `groute-14`) gave the same cells, places and nets as
+  `place-10` to `cts-12` in another order inside the database, after which
+  mirroring and global route differed (-8.2 ps and 3 overflows against
+  -0.6 ps and 0; `runs/README.rst`). The figures here come from the one
+  build `place-10` to `route-05`,
 - the whole-die DRC check fails on V7.M8.AUX.2 at the power grid's M7 to M8
   vias. The deck tests that rule on the cut's edges along the M8 wire, as it
   does V5.M6.AUX.2, which flags every grid V5 of the flow's own gcd block,
@@ -100,8 +109,6 @@ Open (the misses with a figure are rows of `signoff/pending`):
   rule (`checks/README.rst`). Every other rule with markers is stock by the
   gcd block, two units of the block routed by the flow's own scripts, or
   the cell sampler,
-- a second build of the same commit, to show that the whole flow repeats;
-  only the mirroring step and the stages up to placement have been shown to,
 - release 1.0, which waits for SIGNOFF PASS; `signoff run --release` has
   not been run,
 - the area: 77,287 placed cells against about 52,000
