@@ -64,7 +64,8 @@ proc eco_repair_hold {margin} {
 # detailed route of the rerouted nets
 # The router can stop in its pin access step with DRT-1231 on a pin of a cell that
 # the ECO did not touch, whose neighbour moved or grew. Those pins' nets lose their
-# wires as well and the route runs again, at most twice.
+# wires as well and the route runs again; so do the nets of any violations that
+# a route leaves, up to four attempts in all.
 proc access_point_misses {text} {
   set pins {}
   foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
@@ -84,6 +85,28 @@ proc route_violations {file} {
   return $count
 }
 
+# The signal and clock nets named in the router's report.
+proc violation_nets {file} {
+  set block [ord::get_db_block]
+  set stream [open $file]
+  set names [regexp -all -inline {net:(\S+)} [read $stream]]
+  close $stream
+  set nets [dict create]
+  foreach {all name} $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco detailed route: no net $name from the router's report"
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set nets [$net getName] $net
+    }
+  }
+  return [dict values $nets]
+}
+
 # The log file lags behind the session, so the router's messages
 # are caught in a string.
 proc route_eco {} {
@@ -99,14 +122,28 @@ proc route_eco {} {
     if {!$failed} {
       # A route that ends with violations is not a routed database: eco-08's
       # round 1 wrote one with 14 shorts, and round 2 stopped in extraction.
+      # In eco-09 round 2's second attempt ended with 20 violations between
+      # new repair buffers' nets and their neighbours: the nets in the report
+      # lose their wires and the route runs again.
       set violations [route_violations $reports/eco_drc.rpt]
-      if {$violations > 0} {
+      if {$violations == 0} {
+        return
+      }
+      set nets [violation_nets $reports/eco_drc.rpt]
+      if {$attempt >= 4 || [llength $nets] == 0} {
         error "eco detailed route, attempt $attempt: $violations violations left ($reports/eco_drc.rpt)"
       }
-      return
+      foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      file copy -force $reports/eco_drc.rpt $reports/eco_drc_attempt$attempt.rpt
+      puts "eco detailed route, attempt $attempt: $violations violations left; the [llength $nets] nets in them lose their wires"
+      continue
     }
     set pins [access_point_misses $text]
-    if {$attempt >= 3 || [llength $pins] == 0} {
+    if {$attempt >= 4 || [llength $pins] == 0} {
       error "eco detailed route, attempt $attempt: $message"
     }
     set nets 0

@@ -75,6 +75,7 @@ eco-08       e94981d  ECO         stopped   stopped     stopped    n/a      14  
 place-11     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
 cts-13       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
 groute-14    e94981d  gl. route   -8.2      -17         -17.5      3        n/a   23,275       82,526
+eco-09       e94981d  ECO         stopped   stopped     stopped    n/a      20    not recorded not recorded
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -223,6 +224,12 @@ failed``.
   timing-driven global placement's trial buffering, which creates and removes
   cells on 8 threads, is the likely source of the order, and mirroring then
   depends on it. Detailed routing was not started from ``groute-14``.
+
+- ``eco-09``: the corrected stage of commit 00b3a33 on ``route-05``. Round 1
+  moved the eight leaf buffers, routed clean and left one register clock pin
+  over 45 ps at TT (55.2 ps) against 68 (60.3 ps) in ``eco-07``; round 2's
+  detailed route ended with 20 violations (the DRC column is the router's)
+  and the stage stopped there (``eco_05.rst``).
 
 ``.ci/run`` on a clean clone of commit 5338a84, with an empty HOME, took 30
 minutes beside ``eco-08`` and the second clone's placement, and ended ``4

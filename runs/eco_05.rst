@@ -158,3 +158,39 @@ the macro clock step and the repair, moved twelve buffers (the eight and four
 that drive macro clock pins before that step) beside their loads;
 legalisation displaced cells by 7.6 um in all, and ``check_placement``
 passed.
+
+eco-09
+------
+
+eco-09 ran the corrected stage (commit 00b3a33) on route-05.
+
+Round 1 moved the same eight leaf buffers, 28.5 to 63.5 um each, beside the
+load nearest their loads' centre, legalised them (``check_placement``
+passed), added 151 cells, rerouted 309 nets and routed with 0 violations in
+2,049 s at 34.3 GB. Its result, extracted at the start of round 2, reads
++5.3 ps setup and -3.0 ps hold at SS, as eco-07 did before its round 2. The
+register clock slew at TT on that extraction, read in a session of its own
+with the TT Liberty and the constraints of ``func`` (the same reading on
+eco-07's final database and its own extraction gave signoff-06's figure,
+60.271 ps on 4 pins)::
+
+    TT register clock pins   eco-07 final    eco-09 after round 1
+    over 45 ps               68              1
+    over 55 ps               23              1
+    over 60 ps               4               0
+    worst                    60.3 ps         55.2 ps
+
+The one pin left over 45 ps, ``g_late[8].source[23]``, hangs on a level-2
+net of five loads spread over 44 x 26 um whose buffer sits at their centre,
+which the move leaves alone.
+
+Round 2 added 34 cells and rerouted 61 nets. Its detailed route stopped with
+DRT-1231 on the same pin as in eco-07 (``g_lane[1].u_lane/multiply_carry[52]``
+``/SE``); the second attempt ended with 20 violations (9 shorts, 6 end-of-line
+keep-outs, 3 metal spacings, 2 cut spacings) between the nets of round 2's
+new buffers and their neighbours, unchanged over its last eight passes. The
+new check failed the round (3,327 s, 34.8 GB), so eco-09 has no final
+database and no sign-off run judged it. eco-07's second attempt, on the same
+pin, had routed clean. The stage now takes the nets named in the router's
+report off their wires and routes again, up to four attempts in all; that
+step has not run yet.

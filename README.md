@@ -24,7 +24,11 @@ capacitance, DRC, LVS, equivalence, the RTL comparison and gate simulation
 passing in both modes at every corner. The clocks check fails because the
 register clock slew at TT reaches 60.3 ps against 60 ps on four clock pins
 of the issue queue (`signoff/pending`). The records are `runs/eco_05.rst`
-and `runs/signoff_06.rst`.
+and `runs/signoff_06.rst`. The cause, clock leaf buffers placed far from
+their registers by the tree builder, is mended in the ECO stage; its run
+`eco-09` cleared the clock slew on its own extraction but stopped on 20
+routing violations in round 2, so no later sign-off run exists. The whole-die
+DRC check on `signoff-06`'s GDS fails on V7.M8.AUX.2 alone.
 
 ## Targets and measured results
 
@@ -95,7 +99,7 @@ Open (the misses with a figure are rows of `signoff/pending`):
   read: the clock tree builder put that leaf's buffer 41 um from its 13
   registers (296 of 1,882 register leaves have theirs over 10 um away), so
   the leaf runs 64 um on M2 and M3. The ECO stage now moves such buffers
-  beside their loads in round 1 (`runs/eco_05.rst`); ECO_RUN_PLACEHOLDER,
+  beside their loads in round 1 (`runs/eco_05.rst`); in `eco-09` round 1 did so for eight leaves and left one register clock pin over 45 ps at TT (55.2 ps) on the stage's extraction, but round 2's detailed route ended with 20 violations, so no sign-off run has judged the move yet; the stage now reroutes the nets of such violations,
 - a build of one commit does not repeat exactly: a second clean clone
   (`place-11` to `groute-14`) gave the same cells, places and nets as
   `place-10` to `cts-12` in another order inside the database, after which
