@@ -107,16 +107,48 @@ proc violation_nets {file} {
   return [dict values $nets]
 }
 
+# Signal and clock nets of every cell within a micron of a violation. Ripping
+# only the nets in the report gave the same 20 violations again in eco-10, since
+# the router met the same neighbours' wires.
+proc nets_near_violations {file} {
+  set block [ord::get_db_block]
+  set stream [open $file]
+  set boxes [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $stream]]
+  close $stream
+  set windows {}
+  foreach {all x0 y0 x1 y1} $boxes {
+    lappend windows [list [expr {round(($x0 - 1) * 1000)}] [expr {round(($y0 - 1) * 1000)}] \
+      [expr {round(($x1 + 1) * 1000)}] [expr {round(($y1 + 1) * 1000)}]]
+  }
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+            dict set nets [$net getName] $net
+          }
+        }
+        break
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
 # The log file lags behind the session, so the router's messages
 # are caught in a string.
 proc route_eco {} {
-  global block build reports
+  global block build reports round
   for {set attempt 1} {1} {incr attempt} {
     file delete -force $reports/eco_drc.rpt
     utl::teeStringBegin
     set failed [catch {
       detailed_route -output_drc $reports/eco_drc.rpt -output_maze $build/eco_maze.log \
-        -drc_report_iter_step 5 -or_seed 42 -verbose 1
+        -drc_report_iter_step 5 -or_seed [expr {41 + $attempt}] -verbose 1
     } message]
     set text [utl::teeStringEnd]
     if {!$failed} {
@@ -124,15 +156,20 @@ proc route_eco {} {
       # round 1 wrote one with 14 shorts, and round 2 stopped in extraction.
       # In eco-09 round 2's second attempt ended with 20 violations between
       # new repair buffers' nets and their neighbours: the nets in the report
-      # lose their wires and the route runs again.
+      # and those of the cells around each violation lose their wires, and the
+      # route runs again with another seed.
       set violations [route_violations $reports/eco_drc.rpt]
       if {$violations == 0} {
         return
       }
       set nets [violation_nets $reports/eco_drc.rpt]
       if {$attempt >= 4 || [llength $nets] == 0} {
+        write_db $build/eco_round${round}_failed.odb
         error "eco detailed route, attempt $attempt: $violations violations left ($reports/eco_drc.rpt)"
       }
+      set nets [dict values [dict merge \
+        [dict create {*}[concat {*}[lmap net $nets {list [$net getName] $net}]]] \
+        [dict create {*}[concat {*}[lmap net [nets_near_violations $reports/eco_drc.rpt] {list [$net getName] $net}]]]]]
       foreach net $nets {
         if {[$net getWire] ne "NULL"} {
           odb::dbWire_destroy [$net getWire]
@@ -144,6 +181,7 @@ proc route_eco {} {
     }
     set pins [access_point_misses $text]
     if {$attempt >= 4 || [llength $pins] == 0} {
+      write_db $build/eco_round${round}_failed.odb
       error "eco detailed route, attempt $attempt: $message"
     }
     set nets 0
@@ -377,7 +415,20 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+# New cells keep a site free on each side. In eco-10 round 2 the hold buffers,
+# abutted to routed neighbours, left 20 shorts at their pins that no reroute of
+# the nets in them cleared.
+set added [lmap inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} continue
+  set inst
+}]
+foreach inst $added {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $added {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
