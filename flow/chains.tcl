@@ -55,7 +55,7 @@ set stale {}
 for {set k 0} {$k < $chain_count} {incr k} {
   set port [$block findBTerm "scan_out\[$k\]"]
   if {[$port getNet] ne "NULL"} {
-    lappend stale [$port getNet]
+    lappend stale [[$port getNet] getName]
     $port disconnect
   }
 }
@@ -89,8 +89,11 @@ foreach order $chains {
 }
 close $listing
 
-# A tie cell that drove only the scan outputs in the RTL has nothing left to drive.
-foreach net [lsort -unique $stale] {
+# the buffers that drove only the scan outputs in the RTL have nothing left to drive
+# The nets are taken by name because a sort of their handles follows memory
+# addresses, and the order of deletion decides which ids later stages reuse.
+foreach name [lsort -unique $stale] {
+  set net [$block findNet $name]
   set loads 0
   set drivers {}
   foreach iterm [$net getITerms] {

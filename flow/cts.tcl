@@ -49,8 +49,10 @@ foreach inst [$block getInsts] {
       lappend flops {*}[driving_flops $net]
     }
   }
-  dict set bank_flops [$inst getName] [lsort -unique $flops]
-  puts "[$inst getName]: [llength [lsort -unique $flops]] bank registers"
+  # by name, since a sort of handles follows memory addresses and decides ties below
+  set names [lsort -unique [lmap flop $flops {$flop getName}]]
+  dict set bank_flops [$inst getName] $names
+  puts "[$inst getName]: [llength $names] bank registers"
 }
 
 # macro clock pins off the tree
@@ -127,10 +129,10 @@ foreach iterm $macro_clocks {
   set name [[$iterm getInst] getName]
   set root [dict get $macro_roots $iterm]
   set earliest ""
-  foreach flop [dict get $bank_flops $name] {
-    set arrival [dict get $register_arrival [$flop getName]]
+  foreach flop_name [dict get $bank_flops $name] {
+    set arrival [dict get $register_arrival $flop_name]
     if {$earliest eq "" || $arrival < [dict get $register_arrival [$earliest getName]]} {
-      set earliest $flop
+      set earliest [$block findInst $flop_name]
     }
   }
   if {$earliest eq ""} {
