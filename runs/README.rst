@@ -76,6 +76,7 @@ place-11     e94981d  placement   +49.4     0           -16.2      not run  n/a 
 cts-13       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
 groute-14    e94981d  gl. route   -8.2      -17         -17.5      3        n/a   23,275       82,526
 eco-09       e94981d  ECO         stopped   stopped     stopped    n/a      20    not recorded not recorded
+eco-10       e94981d  ECO         stopped   stopped     stopped    n/a      20    not recorded not recorded
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -220,16 +221,32 @@ failed``.
   ``optimize_mirroring`` at the start of global route mirrored 24,312 cells
   against 24,310, and global route ended at -8.2 ps and -17.5 ps with 3
   overflows after ten extra iterations, against ``groute-13``'s -0.6 ps,
-  -16.1 ps and 0. So a build of one commit does not repeat exactly: the
-  timing-driven global placement's trial buffering, which creates and removes
-  cells on 8 threads, is the likely source of the order, and mirroring then
-  depends on it. Detailed routing was not started from ``groute-14``.
+  -16.1 ps and 0. So a build of one commit did not repeat exactly.
+  Detailed routing was not started from ``groute-14``. The cause was later
+  found in the scan chain step of the global stage, not in the placer: it
+  deleted the eight stale ``scan_out`` nets and their buffers in the order of
+  a sort of their Tcl handles, which follows memory addresses and so changes
+  with the process's environment (``place-10`` deleted them odd bits first,
+  ``place-11`` even bits first). Later stages reuse the freed ids in that
+  order, which changes the order in which mirroring visits cells. Repeated
+  stage pieces showed that tie fanout and ``global_placement`` itself give
+  byte-identical databases at 4 and 8 threads, and that the old script
+  alone gave ``place-10``'s or ``place-11``'s bytes depending on the length
+  of an unused variable. Commit bf5c66a deletes the nets in name order and
+  keeps the clock tree stage's bank registers by name; two global stages of
+  it, with those two environments, gave byte-identical global, placed and
+  clock tree databases and both mirrored 24,312 cells.
 
 - ``eco-09``: the corrected stage of commit 00b3a33 on ``route-05``. Round 1
   moved the eight leaf buffers, routed clean and left one register clock pin
   over 45 ps at TT (55.2 ps) against 68 (60.3 ps) in ``eco-07``; round 2's
   detailed route ended with 20 violations (the DRC column is the router's)
   and the stage stopped there (``eco_05.rst``).
+
+- ``eco-10``: the stage of commit a342aa3 on ``route-05``. Round 1 repeated
+  eco-09's database byte for byte; round 2 ended two attempts with the same
+  20 violations after the nets in them were rerouted, and was stopped in its
+  fourth (``eco_05.rst``).
 
 ``.ci/run`` on a clean clone of commit 5338a84, with an empty HOME, took 30
 minutes beside ``eco-08`` and the second clone's placement, and ended ``4

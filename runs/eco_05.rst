@@ -168,7 +168,7 @@ Round 1 moved the same eight leaf buffers, 28.5 to 63.5 um each, beside the
 load nearest their loads' centre, legalised them (``check_placement``
 passed), added 151 cells, rerouted 309 nets and routed with 0 violations in
 2,049 s at 34.3 GB. Its result, extracted at the start of round 2, reads
-+5.3 ps setup and -3.0 ps hold at SS, as eco-07 did before its round 2. The
++5.5 ps setup and -2.6 ps hold at SS (``eco_round2.log``). The
 register clock slew at TT on that extraction, read in a session of its own
 with the TT Liberty and the constraints of ``func`` (the same reading on
 eco-07's final database and its own extraction gave signoff-06's figure,
@@ -194,3 +194,34 @@ database and no sign-off run judged it. eco-07's second attempt, on the same
 pin, had routed clean. The stage now takes the nets named in the router's
 report off their wires and routes again, up to four attempts in all; that
 step has not run yet.
+
+eco-10
+------
+
+eco-10 ran the stage of commit a342aa3 on route-05. Round 1 gave a database
+byte-identical to eco-09's, so the stage repeats on one input at 8 threads.
+Round 2 added 34 cells (24 hold buffers) and met DRT-1231 on the same SE pin;
+the second attempt ended with the same 20 violations as eco-09, and so did
+the third, after the 23 nets named in the router's report had lost their
+wires. The reports of attempts 2 and 3 are identical, so the run was stopped
+in its fourth attempt::
+
+    violation type: Short
+        srcs: net:g_lane\[1\].u_lane/_02798_ net:u_sequencer/net17326
+        bbox = (105.6550, 46.6560) - (105.6920, 46.6740) on Layer M2
+    Viol/Layer          M2     M4     V5
+    CutSpcTbl            0      0      2
+    Metal Spacing        2      1      0
+    Short                9      0      0
+    eolKeepOut           6      0      0
+
+Every violation pairs the net of a new hold buffer (``net17324`` to
+``net17355``) with a neighbour's net in dense lane and sequencer logic, each
+short a few tens of nanometres long at a pin. With its seed fixed and every
+other wire in place, the router met the same neighbours and made the same
+choices. Commit 13f43a7 mends both sides: a cell that a round adds keeps a
+free site on each side at legalisation, so that its pins are not wedged
+between routed neighbours, and a route that leaves violations rips the nets
+of every cell within 1 um of each violation as well (640 nets for eco-10's
+report) and runs again with another seed. A failed route writes its database
+for reading.
