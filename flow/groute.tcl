@@ -28,6 +28,11 @@ foreach net [$block getNets] {
 puts "clock nets released from their non-default rule: $released"
 
 # global route
+# M4 to M7 keep 15% of their tracks in place of 25%. With 25%, two builds left
+# one track of overflow in the same few gcells at x = 146 um, y = 108 um, where
+# the read outputs of u_bank_w2 and u_bank_w3 leave their M4 pins, while M4 to
+# M7 were only 3 to 33% used over the die.
+set_global_routing_layer_adjustment M4-M7 0.15
 pin_access
 global_route -congestion_iterations 10 -congestion_report_file $reports/groute_congestion.rpt -allow_congestion -verbose
 estimate_parasitics -global_routing
