@@ -77,6 +77,12 @@ cts-13       e94981d  clock tree  +0.2      0           +6.5       not run  n/a 
 groute-14    e94981d  gl. route   -8.2      -17         -17.5      3        n/a   23,275       82,526
 eco-09       e94981d  ECO         stopped   stopped     stopped    n/a      20    not recorded not recorded
 eco-10       e94981d  ECO         stopped   stopped     stopped    n/a      20    not recorded not recorded
+eco-11       e94981d  ECO         +5.5      0           +5.1       n/a      0     not recorded 82,612
+signoff-07   e94981d  sign-off    +5.5      0           +5.1       n/a      0     23,116       77,304
+place-12     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
+cts-14       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
+groute-15    e94981d  gl. route   +9.4      0           -13.9      6        n/a   23,275       82,515
+groute-16    e94981d  gl. route   +12.6     0           -13.7      0        n/a   23,146       81,191
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -232,7 +238,7 @@ failed``.
   stage pieces showed that tie fanout and ``global_placement`` itself give
   byte-identical databases at 4 and 8 threads, and that the old script
   alone gave ``place-10``'s or ``place-11``'s bytes depending on the length
-  of an unused variable. Commit bf5c66a deletes the nets in name order and
+  of an unused variable. Commit 75f1f55 deletes the nets in name order and
   keeps the clock tree stage's bank registers by name; two global stages of
   it, with those two environments, gave byte-identical global, placed and
   clock tree databases and both mirrored 24,312 cells.
@@ -247,6 +253,26 @@ failed``.
   eco-09's database byte for byte; round 2 ended two attempts with the same
   20 violations after the nets in them were rerouted, and was stopped in its
   fourth (``eco_05.rst``).
+
+- ``eco-11`` and ``signoff-07``: the stage of commit 13f43a7 on ``route-05``
+  (new cells legalised with a free site on each side; both rounds routed at
+  the first attempt) and the sign-off command's full run on it
+  (``signoff_07.rst``).
+
+- ``place-12`` to ``groute-16``: a third clean clone, of commit 75f1f55
+  (scan output nets deleted in name order), built from an empty build folder
+  at 8 threads. Its global and placed databases are byte-identical to those
+  of two separate global stage runs of the same scripts at 4 threads with
+  different environments, and its figures to ``place-12`` match
+  ``place-10``'s. ``cts-14`` equals ``cts-12`` in its figures. Mirroring
+  then took 24,312 cells (as in ``groute-14``), and ``groute-15`` ended with
+  6 overflows in the same gcells as ``groute-14``'s 3, at x = 146 um and
+  y = 108 um where the read outputs of ``u_bank_w2`` and ``u_bank_w3`` leave
+  their M4 pins, while M4 to M7 were 3 to 33% used over the die.
+  ``groute-16`` (commit 97f6605) lowers the global router's reserve on M4 to
+  M7 from 25% to 15% and ends with 0 overflows, +12.6 ps setup and
+  -13.7 ps hold before the detailed route's repair. Its detailed route was
+  started and had not ended at the time of this record.
 
 ``.ci/run`` on a clean clone of commit 5338a84, with an empty HOME, took 30
 minutes beside ``eco-08`` and the second clone's placement, and ended ``4

@@ -225,3 +225,23 @@ between routed neighbours, and a route that leaves violations rips the nets
 of every cell within 1 um of each violation as well (640 nets for eco-10's
 report) and runs again with another seed. A failed route writes its database
 for reading.
+
+eco-11
+------
+
+eco-11 ran the stage of commit 13f43a7 on route-05, at 8 threads.
+
+Round 1 moved the same eight leaf buffers (28.5 to 63.5 um), added 151
+cells with a free site on each side, rerouted 309 nets and routed with 0
+violations at the first attempt (1,903 s, 34.3 GB). Its extraction reads
++5.4 ps setup and -2.6 ps hold at SS. Round 2 added 37 cells (31 hold
+buffers and 6 slew buffers), rerouted 69 nets and routed with 0 violations
+at the first attempt, with no DRT-1231 this time (1,870 s, 34.2 GB). The
+stage's own reading of its result::
+
+    worst slack max 5.5
+    tns max 0.0
+    worst slack min 5.1
+    tns min 0.0
+
+signoff-07 judged the database (``signoff_07.rst``).
