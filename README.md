@@ -26,8 +26,9 @@ port skew in both modes at every corner among them (`runs/signoff_07.rst`).
 Its figures are in the table below and in `runs/signoff.csv`. A clean build
 of that commit would not repeat them exactly, since its scan chain step
 deleted nets in an order that follows memory addresses; commit 75f1f55
-fixes that, and a clean build of the present flow (`place-12` onwards) is
-under way. Release 1.0 waits for its sign-off.
+fixes that, and a clean build of the present flow has reached global route
+with 0 overflows (`place-12` to `groute-16`). Release 1.0 waits for its
+sign-off.
 
 ## Targets and measured results
 
