@@ -52,7 +52,7 @@ Own checks on the final database
 --------------------------------
 
 The own checks ran through ``make signoff`` on the same database, beside the
-second sign-off run. At the time of this record:
+second sign-off run.
 
 - Scan flush: SCAN FLUSH PASS (15,229 flops on eight chains of 1,903 or
   1,904); both broken inputs fail.
@@ -61,8 +61,13 @@ second sign-off run. At the time of this record:
 - Layout check: LAYOUT CHECK PASS, every item, the macro clocks (item 2)
   included, with utilization 60.28% and 152 SLVT cells (0.20%); its
   self-test fails on every planted fault.
-- View check, abstract check at the top and whole-die DRC: running, not yet
-  read.
+- View check: VIEWS CHECK PASS on the views of this database, and its
+  self-test fails on the broken views.
+- Abstract check at the top: TOP SHELL PASS, and both planted faults (block
+  off the track grid, a reserved track closed) fail it.
+- Whole-die DRC: started on this GDS at the end of the own checks and ended
+  with the session before it finished, so it is not read. The last reading,
+  on signoff-06's GDS, failed on V7.M8.AUX.2 alone (``signoff/pending``).
 - ``signoff run --release`` was not run on this database, since a clean
   checkout of its commit would not repeat it (``place-11`` to ``groute-14``
   in the table of runs).

@@ -93,9 +93,10 @@ Closed:
   abstract check at the top (`flow/top_shell.tcl`, `make top-shell`) and
   the whole-die DRC check (`checks/drc/whole_die.py`, `make
   drc-whole-die`); on `signoff-07`'s database the scan flush, the reset
-  simulation and the layout check (every item, the macro clocks included)
-  pass, and each fails on its broken input (`runs/signoff_07.rst` lists the
-  rest),
+  simulation, the layout check (every item, the macro clocks included), the
+  view check and the abstract check at the top pass, and each fails on its
+  broken input; the whole-die DRC check was not read on it
+  (`runs/signoff_07.rst`),
 - the port report of the integration notes (`make port-report`), whose
   figures in `doc/integration.rst` are still those of the trial database
   `signoff-05`.
