@@ -103,11 +103,26 @@ $(BUILD)/route.odb: $(BUILD)/groute.odb flow/route.tcl flow/stage_procs.tcl $(ST
 ECO_SCRIPTS := $(SHIFT_SDC_FILE) flow/eco.tcl flow/extract.tcl flow/macro_clocks.tcl flow/check_common.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
 
 # two rounds, each a session of its own (flow/eco.tcl)
+# A round's detailed route that stops on DRT-1231 or leaves violations writes
+# eco_roundN_retry.odb and ends; the next attempt, up to the fourth, reads it in a
+# new session. A round is done when it has written its database.
+define ECO_ROUND
+	rm -f $(BUILD)/eco_round$(1)_retry.odb $(2)
+	for attempt in 1 2 3 4; do \
+	  suffix=$$(test $$attempt = 1 || echo _attempt$$attempt); \
+	  $(call TIMED,eco_round$(1)$$suffix) env ECO_ROUND=$(1) ECO_ATTEMPT=$$attempt \
+	    $(OPENROAD) -log $(BUILD)/logs/eco_round$(1)$$suffix.log flow/eco.tcl || exit 1; \
+	  test -f $(2) && exit 0; \
+	  test -f $(BUILD)/eco_round$(1)_retry.odb || { echo "eco round $(1), attempt $$attempt: no database and no retry"; exit 1; }; \
+	done; \
+	echo "eco round $(1): four attempts and no database"; exit 1
+endef
+
 $(BUILD)/eco_round1.odb: $(BUILD)/route.odb $(ECO_SCRIPTS)
-	$(call TIMED,eco_round1) env ECO_ROUND=1 $(OPENROAD) -log $(BUILD)/logs/eco_round1.log flow/eco.tcl
+	$(call ECO_ROUND,1,$@)
 
 $(BUILD)/eco.odb: $(BUILD)/eco_round1.odb $(ECO_SCRIPTS)
-	$(call TIMED,eco_round2) env ECO_ROUND=2 $(OPENROAD) -log $(BUILD)/logs/eco_round2.log flow/eco.tcl
+	$(call ECO_ROUND,2,$@)
 
 # The final database comes from the ECO stage. FINAL_FROM=route takes the routed
 # database as it stands, for a sign-off run ahead of the ECO round.

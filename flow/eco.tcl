@@ -11,7 +11,22 @@ set round $::env(ECO_ROUND)
 if {$round ni {1 2}} {
   error "ECO_ROUND must be 1 or 2, not $round"
 }
-read_stage [expr {$round == 1 ? "route" : "eco_round1"}]
+# Attempt 1 repairs and routes. A detailed route that stops on DRT-1231 or leaves
+# violations hands its database on (eco_roundN_retry.odb) to attempt 2, 3 or 4,
+# each a session of its own that only routes and finishes the round (Makefile).
+# A route run again in the session that an error stopped keeps the first run's
+# unfinished wires in the router's memory: in eco-12 round 1 each such attempt
+# added the same violations again (664, 1,337, 2,344) and no iteration removed them.
+set attempt [expr {[info exists ::env(ECO_ATTEMPT)] ? $::env(ECO_ATTEMPT) : 1}]
+if {$attempt ni {1 2 3 4}} {
+  error "ECO_ATTEMPT must be 1 to 4, not $attempt"
+}
+if {$attempt > 1} {
+  read_stage eco_round${round}_retry
+  file delete $build/eco_round${round}_retry.odb
+} else {
+  read_stage [expr {$round == 1 ? "route" : "eco_round1"}]
+}
 source flow/stage_procs.tcl
 source flow/macro_clocks.tcl
 
@@ -20,12 +35,14 @@ set block [ord::get_db_block]
 # net names
 # A net named like an instance (the fanout trees of placement name both alike) is
 # misread when the SPEF comes back (STA-1670, STA-1652), so it takes a suffix first.
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_net"
+if {$attempt == 1} {
+  foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+      $net rename "[$net getName]_net"
+    }
   }
+  write_db $build/eco_round${round}_input.odb
 }
-write_db $build/eco_round${round}_input.odb
 
 # extracted parasitics, in a session of their own
 # extract_parasitics leaves the routed wires in a state that the detailed router
@@ -43,9 +60,11 @@ proc extract_apart {odb spef} {
 }
 
 # ASAP7 has one set of extraction rules, so both corners read the same SPEF.
-extract_apart $build/eco_round${round}_input.odb $build/eco_round${round}_before.spef
-report_stage_timing $reports/eco_round${round}_before.txt
-puts [exec head -4 $reports/eco_round${round}_before.txt]
+if {$attempt == 1} {
+  extract_apart $build/eco_round${round}_input.odb $build/eco_round${round}_before.spef
+  report_stage_timing $reports/eco_round${round}_before.txt
+  puts [exec head -4 $reports/eco_round${round}_before.txt]
+}
 
 # hold repair in both modes
 # Unlike the earlier stages, the ECO repairs hold only where setup keeps its slack:
@@ -142,8 +161,8 @@ proc nets_near_violations {file} {
 # The log file lags behind the session, so the router's messages
 # are caught in a string.
 proc route_eco {} {
-  global block build reports round
-  for {set attempt 1} {1} {incr attempt} {
+  global block build reports round attempt
+  while {1} {
     file delete -force $reports/eco_drc.rpt
     utl::teeStringBegin
     set failed [catch {
@@ -177,7 +196,7 @@ proc route_eco {} {
       }
       file copy -force $reports/eco_drc.rpt $reports/eco_drc_attempt$attempt.rpt
       puts "eco detailed route, attempt $attempt: $violations violations left; the [llength $nets] nets in them lose their wires"
-      continue
+      hand_on_route
     }
     set pins [access_point_misses $text]
     if {$attempt >= 4 || [llength $pins] == 0} {
@@ -203,7 +222,16 @@ proc route_eco {} {
       }
     }
     puts "eco detailed route, attempt $attempt: DRT-1231 on [join $pins {, }]; $nets nets of their cells lose their wires"
+    hand_on_route
   }
+}
+
+# The next attempt reads the database in a session of its own.
+proc hand_on_route {} {
+  global build round attempt
+  write_db $build/eco_round${round}_retry.odb
+  puts "eco detailed route: attempt [expr {$attempt + 1}] reads eco_round${round}_retry.odb in a new session"
+  exit 0
 }
 
 # far loads over the slew limit
@@ -382,86 +410,104 @@ proc place_leaf_buffers_at_loads {limit distance move} {
   puts "clock leaf buffers moved: $moved"
 }
 
-# cells before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-}
-
-# repair: macro clocks and clock leaf buffers (round 1), slew, capacitance and
-# fanout, setup, then hold
-global_route -start_incremental
-set rewired {}
-if {$round == 1} {
-  set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
-}
-place_leaf_buffers_at_loads 48 10 [expr {$round == 1}]
-repair_design -slew_margin 10 -cap_margin 5
-repair_far_loads
-repair_setup -repair_tns 100 -setup_margin 5
-eco_repair_hold 5
-restore_slice_flops
-
-# Cells that were there before, at their old size and place, are locked around
-# legalisation, so that only new, resized and moved cells move. A resized cell left
-# locked overlapped its neighbour in eco-03, and in eco-08 the moved clock leaf
-# buffers, locked off their sites, were never legalised.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-      && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# repair, placement and the incremental global route, in attempt 1 only
+if {$attempt == 1} {
+  # cells before the repair
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
   }
-}
-# New cells keep a site free on each side. In eco-10 round 2 the hold buffers,
-# abutted to routed neighbours, left 20 shorts at their pins that no reroute of
-# the nets in them cleared.
-set added [lmap inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} continue
-  set inst
-}]
-foreach inst $added {
-  dpl::set_padding_inst $inst 1 1
-}
-detailed_placement
-foreach inst $added {
-  dpl::set_padding_inst $inst 0 0
-}
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# nets of new, resized or moved cells lose their wires
-set touched [dict create]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-    continue
+  # repair: macro clocks and clock leaf buffers (round 1), slew, capacitance and
+  # fanout, setup, then hold
+  global_route -start_incremental
+  set rewired {}
+  if {$round == 1} {
+    set rewired [place_macro_clocks $reports/eco_macro_clocks.txt]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
-      dict set touched [$net getName] $net
+  place_leaf_buffers_at_loads 48 10 [expr {$round == 1}]
+  repair_design -slew_margin 10 -cap_margin 5
+  repair_far_loads
+  repair_setup -repair_tns 100 -setup_margin 5
+  eco_repair_hold 5
+  restore_slice_flops
+
+  # Cells that were there before, at their old size and place, are locked around
+  # legalisation, so that only new, resized and moved cells move. A resized cell left
+  # locked overlapped its neighbour in eco-03, and in eco-08 the moved clock leaf
+  # buffers, locked off their sites, were never legalised.
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
     }
   }
+  # New cells keep a site free on each side. In eco-10 round 2 the hold buffers,
+  # abutted to routed neighbours, left 20 shorts at their pins that no reroute of
+  # the nets in them cleared.
+  set added [lmap inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    set inst
+  }]
+  foreach inst $added {
+    dpl::set_padding_inst $inst 1 1
+  }
+  detailed_placement
+  foreach inst $added {
+    dpl::set_padding_inst $inst 0 0
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  # nets of new, resized or moved cells lose their wires
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net $rewired {
+    dict set touched [$net getName] $net
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
+  global_route -end_incremental -congestion_report_file $reports/eco_round${round}_congestion.rpt
 }
-foreach net $rewired {
-  dict set touched [$net getName] $net
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# The detailed router of a later attempt takes its guides from the database, where
+# the global route of attempt 1 left them.
+if {$attempt > 1} {
+  set unguided 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {SIGNAL CLOCK} && [$net getITermCount] + [$net getBTermCount] > 1
+        && [$net getWire] eq "NULL" && [llength [$net getGuides]] == 0} {
+      incr unguided
+    }
+  }
+  if {$unguided > 0} {
+    error "eco detailed route, attempt $attempt: $unguided nets have neither wires nor guides"
   }
 }
-puts "eco round $round: [expr {[llength [$block getInsts]] - [dict size $before]}] cells added, [dict size $touched] nets rerouted"
-global_route -end_incremental -congestion_report_file $reports/eco_round${round}_congestion.rpt
 
-if {[dict size $touched] > 0} {
+if {$attempt > 1 || [dict size $touched] > 0} {
   route_eco
 }
 
