@@ -245,3 +245,56 @@ stage's own reading of its result::
     tns min 0.0
 
 signoff-07 judged the database (``signoff_07.rst``).
+
+eco-12 and eco-13
+-----------------
+
+Both ran the stage on route-06, the detailed route of groute-16 in the
+clean clone of the present flow (8 threads, 3,660 s, 32.2 GB, 0 violations,
+0 antenna violations). The stage's extraction before round 1 reads +8.2 ps
+setup and -15.8 ps hold at SS.
+
+eco-12 (commit 13f43a7's stage, unchanged up to commit 09fec0a) gave the
+nine macros their own clock buffers, moved four clock leaf buffers (28.5 to
+63.5 um), added 280 cells (54 slew buffers, 210 hold buffers in both modes,
+seven far-load buffers and the macro clock buffers) and rerouted 565 nets.
+Its detailed route stopped in the 0th iteration with DRT-1231 on a pin of
+a cell that the round had not touched::
+
+    [ERROR DRT-1231] Pin u_egress/entry\[9\].data\[24\]$_DFF_P_/SE does not have access point
+
+The stage took the wires off that cell's five nets and called the router
+again in the same session. The second run started from the first run's
+violations and added the same ones again in the same regions (664 at 10%,
+1,337, 1,876, 2,344 at 80%, the same steps as the first run), then stopped
+with DRT-1231 on ``u_row_buffer/entry\[1512\]$_DFF_P_/D``. The third run
+began at 2,344 and ended 4,547, 2,489, 2,461, 2,348 and then 2,344 in every
+iteration to the 64th: the router kept the unfinished wires of the runs
+that the error had stopped, which no iteration could remove. The run was
+stopped in its fourth attempt (the DRC column of the table is the third's
+2,344).
+
+Commit 959c5da hands every further attempt to a new session: a route that
+stops on DRT-1231 or leaves violations takes the wires off the nets as
+before, writes ``eco_roundN_retry.odb`` and ends, and the Makefile starts
+the next attempt, up to the fourth, on that database. The global route of
+attempt 1 leaves its guides in the database, and a later attempt stops if a
+net has neither wires nor guides. A test on route-06's database showed that
+``global_route -end_incremental`` writes new guides for the nets that a
+moved cell touched and that a new session reads them back.
+
+eco-13 ran the stage of commit 959c5da on route-06. Round 1 repeated
+eco-12's repair (280 cells, 565 nets) and stopped on the same two pins, in
+attempt 1 (784 s) and in attempt 2 (907 s), each in a session of its own;
+attempt 3 ran from 2,203 violations after the 0th iteration to 0 (1,653 s,
+31.8 GB). Its extraction reads +8.2 ps setup and -5.6 ps hold at SS. Round
+2 added 25 cells (7 slew buffers and 18 hold buffers), rerouted 48 nets and
+routed with 0 violations at the first attempt (1,978 s, 33.6 GB), with no
+antenna violation. The stage's own reading of its result::
+
+    worst slack max 8.2
+    tns max 0.0
+    worst slack min 5.0
+    tns min 0.0
+
+signoff-08 judged the database (``signoff_08.rst``).

@@ -2,17 +2,17 @@ name,figure,value
 annaba_fls,bench_lanes,3
 annaba_fls,bench_marg_cycles,14554
 annaba_fls,bench_solve_cycles,32604
-annaba_fls,cell_area_um2,12723.1
+annaba_fls,cell_area_um2,12624.4
 annaba_fls,core_area_um2,38601.6
 annaba_fls,die_area_um2,39498.4
 annaba_fls,excepted_endpoints,0
 annaba_fls,exceptions,1
-annaba_fls,hold_slack_ns,0.005098
+annaba_fls,hold_slack_ns,0.005043
 annaba_fls,marg_cycles_at_4_lanes,10915.5
 annaba_fls,period_ns,1.176
-annaba_fls,power_mw,76.3544
-annaba_fls,setup_slack_ns,0.005453
+annaba_fls,power_mw,76.1974
+annaba_fls,setup_slack_ns,0.008165
 annaba_fls,solve_cycles_at_4_lanes,24453
 annaba_fls,synth_cells,66776
 annaba_fls,timed_endpoints,79109
-annaba_fls,wire_length_um,784138
+annaba_fls,wire_length_um,765884
