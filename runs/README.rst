@@ -83,6 +83,10 @@ place-12     e94981d  placement   +49.4     0           -16.2      not run  n/a 
 cts-14       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
 groute-15    e94981d  gl. route   +9.4      0           -13.9      6        n/a   23,275       82,515
 groute-16    e94981d  gl. route   +12.6     0           -13.7      0        n/a   23,146       81,191
+route-06     e94981d  det. route  +8.2      0           -15.8      0        0     not recorded 81,191
+eco-12       e94981d  ECO         stopped   stopped     stopped    n/a      2,344 not recorded not recorded
+eco-13       e94981d  ECO         +8.2      0           +5.0       n/a      0     not recorded 81,496
+signoff-08   e94981d  sign-off    +8.2      0           +5.0       n/a      0     23,018       76,188
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -277,3 +281,15 @@ failed``.
 ``.ci/run`` on a clean clone of commit 5338a84, with an empty HOME, took 30
 minutes beside ``eco-08`` and the second clone's placement, and ended ``4
 passed, 0 failed``.
+
+- ``route-06``, ``eco-12``, ``eco-13`` and ``signoff-08``: the detailed
+  route of ``groute-16`` in the same clean clone (3,660 s, 32.2 GB, 0
+  violations, 0 antenna violations; its timing is the ECO stage's
+  extraction before round 1), the ECO stage of commit 09fec0a, whose round 1
+  stopped on DRT-1231 and then kept the stopped runs' wires in the router
+  (the DRC column is its third attempt's), the ECO stage of commit 959c5da,
+  whose retries run in sessions of their own (``eco_05.rst``), and ``make
+  signoff`` on it, SIGNOFF PASS (``signoff_08.rst``). The cell count of
+  eco-13 is the detailed router's count of components in its round 2, and
+  that of signoff-08 is the sign-off command's placed cells.
+

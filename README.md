@@ -10,55 +10,74 @@ is one flat ASAP7 block at 850 MHz with nine SRAM macros.
 
 ![routed layout](runs/routed.png)
 
-The picture is the final database of run `signoff-07` at three lanes: the
+The picture is the final database of run `signoff-08` at three lanes: the
 seven 256 x 128 banks along the north edge, the staging pair in the
 north-west corner, and the slice band south of the macros, where the row
 buffer's four entry positions alternate with the three lanes. The placed
 picture of `place-06` is `runs/placed.png`.
 
-**Status: SIGNOFF PASS in `signoff-07`; not yet released.** The RTL is frozen
-at commit e94981d. `signoff-07` is the sign-off command's full run on the
-final database of one build: a clean clone built from an empty build folder
-at 8 threads through the detailed route (`place-10` to `route-05`), then the
-two-round ECO stage of commit 13f43a7 (`eco-11`), signed off with the pending
-list of commit af288e0. It passes 27 checks, setup, hold, clock slew and
-port skew in both modes at every corner among them (`runs/signoff_07.rst`).
-Its figures are in the table below and in `runs/signoff.csv`. A clean build
-of that commit would not repeat them exactly, since its scan chain step
-deleted nets in an order that follows memory addresses; commit 75f1f55
-fixes that, and a clean build of the present flow has reached global route
-with 0 overflows (`place-12` to `groute-16`). Release 1.0 waits for its
-sign-off.
+**Status: SIGNOFF PASS in `signoff-08`, from a clean checkout; release
+1.0.** The RTL is frozen at commit e94981d. `signoff-08` is `make signoff`
+in a clean clone built from an empty build folder at 8 threads
+(`place-12`, `cts-14`, `groute-16`, `route-06`, `eco-13`), whose flow,
+RTL and constraints are those of commit 959c5da. It passes 27 checks,
+setup, hold, clock slew and port skew in both modes at every corner among
+them (`runs/signoff_08.rst`). Its figures are in the table below and in
+`runs/signoff.csv`. Since commit 75f1f55 a build of one commit repeats
+byte for byte through the clock tree (`runs/README.rst`, `place-12`).
 
 ## Targets and measured results
 
-Figures are from `signoff-07` (the build above, RTL of commit e94981d) and
-the runs named; `runs/README.rst` has the table of runs.
+Figures are from `signoff-08` (the clean build above, RTL of commit
+e94981d) and the runs named; `runs/README.rst` has the table of runs.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +5.5 ps (+327.5 ps at TT, +388.8 ps at FF) | signoff-07 |
-| Setup, `shift` | 10 ns | met (+3.6 ns at SS) | signoff-07 |
-| Hold, SS, TT and FF | slack 0 | +19.7 ps at SS, +11.2 ps at TT, +5.1 ps at FF, the same in both modes | signoff-07 |
-| Port register skew, `func` | 5% of the period (58.8 ps) | 47.2 ps at SS, 37.1 ps at TT, 32.5 ps at FF | signoff-07 |
-| Clock slew at TT | 60 ps | 55.1 ps, 0 of 15,229 register clock pins over | signoff-07 |
-| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-07 |
-| DRC | no rule beyond a stock block's | 0 markers in the sampled windows (82 of 408); whole-die check in `signoff/pending` | signoff-07 |
-| LVS, routing | clean | clean | signoff-07 |
-| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-07 |
-| Static IR drop | 3% per rail | 0.960% (VDD), 0.901% (VSS) | signoff-07 |
-| Power, TT, workload | estimate | 76.4 mW | signoff-07 |
-| Solve, full window | 37,333 cycles at three lanes (28,000 x 4/3) | 32,604 | signoff-07, model-02 |
-| Marginalization | 16,000 cycles at three lanes (12,000 x 4/3) | 14,554 | signoff-07, model-02 |
-| Placed cells | about 52,000 | 77,304 (66,776 synthesized) | signoff-07, synth-05 |
+| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +8.2 ps (+319.0 ps at TT, +385.5 ps at FF) | signoff-08 |
+| Setup, `shift` | 10 ns | met (+3.55 ns at SS) | signoff-08 |
+| Hold, SS, TT and FF | slack 0 | +11.5 ps at SS, +9.5 ps at TT, +5.0 ps at FF, the same in both modes | signoff-08 |
+| Port register skew, `func` | 5% of the period (58.8 ps) | 42.4 ps at SS, 35.4 ps at TT, 30.9 ps at FF | signoff-08 |
+| Clock slew at TT | 60 ps | 44.6 ps, 0 of 15,229 register clock pins over | signoff-08 |
+| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-08 |
+| DRC | no rule beyond a stock block's | 0 markers in the sampled windows (82 of 408); whole-die check in `signoff/pending` | signoff-08 |
+| LVS, routing | clean | clean | signoff-08 |
+| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-08 |
+| Static IR drop | 3% per rail | 0.959% (VDD), 0.901% (VSS) | signoff-08 |
+| Power, TT, workload | estimate | 76.2 mW | signoff-08 |
+| Solve, full window | 37,333 cycles at three lanes (28,000 x 4/3) | 32,604 | signoff-08, model-02 |
+| Marginalization | 16,000 cycles at three lanes (12,000 x 4/3) | 14,554 | signoff-08, model-02 |
+| Placed cells | about 52,000 | 76,188 (66,776 synthesized) | signoff-08, synth-05 |
 | Starting utilization | 52% | 52.0% (synth-03), 51.81% with the present synthesis | synth-03, synth-05 |
-| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-07 |
-| Global route overflow | 0 before detailed routing | 0 | groute-13 |
-| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-07 |
-| Slice registers from their sites | 2 um after routing | all within, layout check item 4 | signoff-07 |
-| SLVT share | at most 25% | 152 cells, 0.20% | signoff-07 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-07 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-07 |
+| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-08 |
+| Global route overflow | 0 before detailed routing | 0 | groute-16 |
+| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-08 |
+| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-08 |
+| SLVT share | at most 25% | 124 cells, 0.16% | signoff-08 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-08 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-08 |
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section. Its RTL (frozen at commit
+e94981d), constraints, sign-off configuration and flow are those of commit
+959c5da, on which `signoff-08` ran; the commits after it change records,
+documents, `runs/signoff.csv` and the wording of `signoff/pending` only.
+
+- `make signoff` in a clean clone, from an empty build folder at 8 threads:
+  SIGNOFF PASS, 27 checks (`runs/signoff_08.rst`). The table above quotes
+  its report.
+- `signoff run signoff/annaba_fls.toml --release` on that database, with
+  the locked limits beside the checkout: SIGNOFF PASS, 29 checks, lock and
+  record among them.
+- Hand-off views: `make views` on the final database writes the netlist,
+  LEF abstract, SPEF, SS and FF timing models and the SDC of each mode
+  (`doc/handoff.rst`), and the view check holds them to the database;
+  `doc/integration.rst` gives the top-level owner the pins, supply, clock,
+  port budgets, reset, scan and the open items.
+- What stays open is listed below, with the misses that have a figure in
+  `signoff/pending`. No bench check fails, so the project has no
+  `tb/pending`; the five surviving mutants, within the mutant bar, are
+  listed below as a weakness.
 
 ## What is closed and open
 
@@ -80,8 +99,10 @@ Closed:
   slew, setup and hold on extracted parasitics and gives each macro its own
   clock buffer and moves clock leaf buffers that the tree builder left far
   from their registers (`runs/eco_05.rst`),
-- sign-off: SIGNOFF PASS in `signoff-07`, with setup, hold, clock slew, port
-  skew, slew and capacitance met in `func` and `shift` at SS, TT and FF,
+- sign-off: SIGNOFF PASS in `signoff-08`, `make signoff` from a clean
+  checkout, with setup, hold, clock slew, port skew, slew and capacitance
+  met in `func` and `shift` at SS, TT and FF; `signoff run --release` on its
+  database: SIGNOFF PASS, 29 checks, lock and record among them,
 - repeatable builds: the scan chain step deleted nets in an order that
   followed memory addresses, so two clean builds of one commit diverged from
   mirroring on; since commit 75f1f55 a build's global, placed and clock tree
@@ -92,30 +113,24 @@ Closed:
   (`flow/check_layout.tcl`), the view check (`flow/check_views.tcl`), the
   abstract check at the top (`flow/top_shell.tcl`, `make top-shell`) and
   the whole-die DRC check (`checks/drc/whole_die.py`, `make
-  drc-whole-die`); on `signoff-07`'s database the scan flush, the reset
+  drc-whole-die`); on `signoff-08`'s database the scan flush, the reset
   simulation, the layout check (every item, the macro clocks included), the
   view check and the abstract check at the top pass, and each fails on its
-  broken input; the whole-die DRC check was not read on it
-  (`runs/signoff_07.rst`),
+  broken input; the whole-die DRC check was started on its GDS and not read
+  to the end (`runs/signoff_08.rst`),
 - the port report of the integration notes (`make port-report`), whose
-  figures in `doc/integration.rst` are still those of the trial database
-  `signoff-05`.
+  figures in `doc/integration.rst` are those of `signoff-08`.
 
 Open (the misses with a figure are rows of `signoff/pending`):
-- the clean build of the present flow: `groute-16` (commit 97f6605) ends
-  with 0 overflows and +12.6 ps; its detailed route, ECO and sign-off have
-  not run yet. A build of commit af288e0 from a clean checkout would not
-  repeat `signoff-07` exactly (`runs/README.rst`, `place-11` to `groute-14`),
 - the whole-die DRC check fails on V7.M8.AUX.2 at the power grid's M7 to M8
-  vias. The deck tests that rule on the cut's edges along the M8 wire, as it
+  vias (read on `signoff-06`'s GDS, whose grid `signoff-08` shares; on
+  `signoff-08`'s GDS the check was started and not read to the end). The deck tests that rule on the cut's edges along the M8 wire, as it
   does V5.M6.AUX.2, which flags every grid V5 of the flow's own gcd block,
   and no 32 nm V7 under an M8 of at least 40 nm meets either form of the
   rule (`checks/README.rst`). Every other rule with markers is stock by the
   gcd block, two units of the block routed by the flow's own scripts, or
   the cell sampler,
-- release 1.0, which waits for the sign-off of the clean build of the
-  present flow; `signoff run --release` has not been run,
-- the area: 77,304 placed cells against about 52,000
+- the area: 76,188 placed cells against about 52,000
   (`runs/synth_03.rst`),
 - five surviving mutants, shown unreachable by probes but not proved
   (`runs/bench_02.rst`).
