@@ -293,3 +293,7 @@ passed, 0 failed``.
   eco-13 is the detailed router's count of components in its round 2, and
   that of signoff-08 is the sign-off command's placed cells.
 
+
+``.ci/run`` on a clean clone of commit 098da23 (the last commit that touches
+a CI input), with an empty HOME, beside the own checks of ``signoff-08``,
+took 30 minutes and ended ``4 passed, 0 failed``.
