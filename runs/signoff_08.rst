@@ -88,7 +88,7 @@ database, in this order:
   routed on their M7 tracks with 0 violations), and both planted faults
   (block off the track grid, a reserved track closed) fail it.
 - Whole-die DRC: started on this GDS after the abstract check and not read
-  to the end, since the session ended before its 75 minutes did. The last
+  to the end: the records landed before its 75 minutes were over. The last
   reading, on signoff-06's GDS, failed on V7.M8.AUX.2 alone
   (``signoff/pending``).
 
