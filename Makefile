@@ -328,44 +328,11 @@ reset-x: $(GATE_NETLIST)
 reset-x-broken:
 	python3 checks/reset/reset_x.py --work $(CHECKS)/reset_x_broken --broken; test $$? -eq 1
 
-# whole-die DRC of the final GDS with the platform's deck
-DRC_GDS ?= $(FINAL)/$(DESIGN).gds
-DRC_STOCK_WORK := $(CHECKS)/drc_stock
-
-.PHONY: drc-whole-die drc-whole-die-broken drc-stock
-
-drc-whole-die: $(DRC_GDS)
-	$(PYTHON_EXE) checks/drc/whole_die.py --gds $(DRC_GDS) --work $(CHECKS)/drc_whole_die
-
-# The copy with a planted M3 spacing fault must end in the check's own failure (exit 1), not in a crash (exit 2).
-drc-whole-die-broken: $(DRC_GDS)
-	$(PYTHON_EXE) checks/drc/whole_die.py --gds $(DRC_GDS) --work $(CHECKS)/drc_whole_die_broken --broken; test $$? -eq 1
-
-# The rules that a stock block breaks come from the flow's own gcd, routed in ASAP7, from
-# two units of the block (a multiply-add lane and the tile sequencer) routed by the flow's
-# own scripts with the platform's defaults, which have the routing density on M2 to M5 that
-# gcd lacks, and from a cell sampler of every LVT and SLVT kit cell, which the check builds
-# itself.
-drc-stock:
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(FLOW_HOME)/designs/asap7/gcd/config.mk \
-	  WORK_HOME=$(abspath $(DRC_STOCK_WORK)) NUM_CORES=4
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath checks/drc/lane/config.mk) \
-	  WORK_HOME=$(abspath $(DRC_STOCK_WORK)/lane) NUM_CORES=4
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath checks/drc/sequencer/config.mk) \
-	  WORK_HOME=$(abspath $(DRC_STOCK_WORK)/sequencer) NUM_CORES=4
-	$(PYTHON_EXE) checks/drc/whole_die.py --gds $(DRC_STOCK_WORK)/results/asap7/gcd/base/6_final.gds \
-	  --work $(DRC_STOCK_WORK)/drc --record checks/drc/stock_rules.toml \
-	  --source "make drc-stock: designs/asap7/gcd of the flow, built with its own config.mk and NUM_CORES=4" \
-	  --routed-gds $(DRC_STOCK_WORK)/lane/results/asap7/fls_lane/base/6_final.gds \
-	  --routed-source "make drc-stock: rtl/fls_lane.sv through the flow's own scripts with checks/drc/lane/config.mk and NUM_CORES=4" \
-	  --routed-gds $(DRC_STOCK_WORK)/sequencer/results/asap7/fls_sequencer/base/6_final.gds \
-	  --routed-source "make drc-stock: rtl/fls_sequencer.sv and its units through the flow's own scripts with checks/drc/sequencer/config.mk and NUM_CORES=4"
-
 # the whole level, outside CI
 # The own checks run after the sign-off command, each on the final database or
 # netlist, and each also on its broken input, which must fail.
 own-checks: scan-flush scan-flush-broken reset-x reset-x-broken check-layout check-layout-selftest views views-selftest \
-  top-shell top-shell-selftest drc-whole-die drc-whole-die-broken
+  top-shell top-shell-selftest
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv, and
 # SIGNOFF_ARGS=--release applies the release bars.

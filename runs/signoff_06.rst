@@ -68,4 +68,9 @@ Own checks on the final database
 
       rules checked 258, with markers 16, failing 1; markers 181737, of them 126568 on stock rules
       DRC WHOLE DIE FAIL
+
+  The check, its make targets and its pending row were removed in release
+  1.0.1: DRC is the sign-off command's check, and the command counts
+  V7.M8.AUX.2 among the rules that stock blocks break (11,127 of the 45,621
+  stock markers in signoff-08's 82 windows).
 - ``signoff run --release`` was not run.

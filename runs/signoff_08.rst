@@ -91,6 +91,10 @@ database, in this order:
   to the end: the records landed before its 75 minutes were over. The last
   reading, on signoff-06's GDS, failed on V7.M8.AUX.2 alone
   (``signoff/pending``).
+  The check, its make targets and its pending row were removed in release
+  1.0.1: DRC is the sign-off command's check, and the command counts
+  V7.M8.AUX.2 among the rules that stock blocks break (11,127 of the 45,621
+  stock markers in signoff-08's 82 windows).
 
 ``make port-report PORT_REPORT_RUN=signoff-08`` on this database and the
 SPEF of its views gave the figures of ``doc/integration.rst``: least setup

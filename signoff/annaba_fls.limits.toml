@@ -74,7 +74,7 @@ figure = "marg_cycles_at_4_lanes"
 value = "bench_marg_cycles * bench_lanes / 4"
 max = 12000
 
-# outline of the first RTL freeze, a ceiling until the three-lane freeze fixes it again
+# outline of the three-lane RTL freeze, 234.816 x 168.210 um
 [[goal]]
 figure = "die_area_um2"
-max = 41114
+max = 39499
