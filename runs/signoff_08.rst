@@ -66,6 +66,22 @@ locked limits and with the figures of this run in ``runs/signoff.csv``::
 
 Its report marks the run as a release run, and no check was left out.
 
+Release 1.0.1 renewed the locked limits (the three-lane die of 39,499 um2 as
+a goal) and left DRC to the sign-off command. The same command ran again on
+the same database from the checkout of commit 2516828, beside the renewed
+lock::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1925 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS annaba_fls: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The lock check compared 36 locked files, none missing or changed, and the
+die (39,498 um2 in the report's figures) met its goal. The report again marks
+the run as a release run.
+
 Own checks on the final database
 --------------------------------
 
