@@ -1,8 +1,20 @@
-DESIGN := annaba_fls
+# designs
+# Each design has a settings file, a design file and a build folder of its own,
+# and all of them build the same top. The three-lane design is the RTL's default,
+# so it is synthesized without a define.
+DESIGN ?= annaba_fls
+TOP := annaba_fls
 BUILD := build/$(DESIGN)
 NUM_CORES ?= 8
+export DESIGN
 
-RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+DESIGN_SETTINGS := flow/designs/$(DESIGN).tcl
+setting = $(shell sed -n 's/^set $(1) \([^ ]*\)$$/\1/p' $(DESIGN_SETTINGS))
+LANES := $(call setting,lanes)
+DESIGN_FILE := $(call setting,design_file)
+VERILOG_DEFINES := $(if $(filter-out 3,$(LANES)),-DFLS_LANES=$(LANES))
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN_FILE)'))['files']))" 2>/dev/null)
 SDC_FILE ?= constraints/func.sdc
 
 export FLOW_HOME ?= /opt/orfs/flow
@@ -16,7 +28,7 @@ ORFS_WORK := $(BUILD_DIR)/orfs
 FINAL := $(BUILD)/final
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON_EXE ?= python3
-ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN)/base
+ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(TOP)/base
 
 # DFFHQx4 has no scan twin, and the platform resets this list, so it goes on the command line
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
@@ -27,7 +39,8 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	NUM_CORES=$(NUM_CORES) \
 	VERILOG_FILES="$(abspath $(RTL_FILES))" \
 	SDC_FILE=$(SDC_FILE) \
-	DONT_USE_CELLS="$(DONT_USE)"
+	DONT_USE_CELLS="$(DONT_USE)" \
+	$(if $(VERILOG_DEFINES),VERILOG_DEFINES="$(VERILOG_DEFINES)")
 
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 TIMED = /usr/bin/time -f "%e s elapsed, %M KB peak" -o $(BUILD)/logs/$(1).time
@@ -35,7 +48,7 @@ TIMED = /usr/bin/time -f "%e s elapsed, %M KB peak" -o $(BUILD)/logs/$(1).time
 # save_image renders without a display
 export QT_QPA_PLATFORM := offscreen
 
-STAGE_SCRIPTS := flow/common.tcl
+STAGE_SCRIPTS := flow/common.tcl flow/design.tcl $(DESIGN_SETTINGS)
 
 .PHONY: synth floorplan pdn scan slices global place groute-place cts groute route eco final check check-selftest ci signoff own-checks clean
 
@@ -59,8 +72,8 @@ $(BUILD)/synth/$(DESIGN).synth.v: $(RTL_FILES) $(SDC_FILE) flow/config.mk flow/s
 	rm -f $(ORFS_RESULTS)/1_1_yosys_canonicalize.rtlil
 	$(call TIMED,synth) $(ORFS) $(ORFS_RESULTS)/1_2_yosys.v
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
-	cp $(ORFS_WORK)/reports/asap7/$(DESIGN)/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
-	cp $(ORFS_WORK)/logs/asap7/$(DESIGN)/base/1_2_yosys.log $(BUILD)/logs/synth.log
+	cp $(ORFS_WORK)/reports/asap7/$(TOP)/base/synth_stat.txt $(BUILD)/reports/synth_stat.txt
+	cp $(ORFS_WORK)/logs/asap7/$(TOP)/base/1_2_yosys.log $(BUILD)/logs/synth.log
 
 $(BUILD)/floorplan.odb: $(BUILD)/synth/$(DESIGN).synth.v $(SDC_FILE) flow/floorplan.tcl $(STAGE_SCRIPTS)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
@@ -249,13 +262,13 @@ top-shell-selftest: $(VIEWS_DIR)/$(DESIGN).lef flow/top_shell.tcl flow/check_com
 	done
 	@echo "top_shell: every fault failed the check"
 
-check: $(BUILD)/placed.odb flow/check_floorplan.tcl flow/check_common.tcl flow/floorplan.tcl
+check: $(BUILD)/placed.odb flow/check_floorplan.tcl flow/check_common.tcl flow/design.tcl $(DESIGN_SETTINGS)
 	$(OPENROAD) -log $(BUILD)/logs/check_floorplan.log flow/check_floorplan.tcl
 
 # Each fault must fail its own item with exit 1.
 FLOORPLAN_FAULTS := outline:outline outline:grid aspect:aspect utilization:utilization m7:camera
 
-check-selftest: $(BUILD)/placed.odb flow/check_floorplan.tcl flow/check_common.tcl flow/floorplan.tcl
+check-selftest: $(BUILD)/placed.odb flow/check_floorplan.tcl flow/check_common.tcl flow/design.tcl $(DESIGN_SETTINGS)
 	mkdir -p $(BUILD)/check_floorplan_selftest
 	for pair in $(FLOORPLAN_FAULTS); do \
 	  fault=$${pair%:*}; item=$${pair#*:}; \
@@ -289,13 +302,13 @@ LAYOUT_FAULTS := outline:1 clock:2 readclock:2 slvt:3 slices:4 m7:5 pins:6 macro
 
 .PHONY: check-layout check-layout-selftest
 
-check-layout: $(LAYOUT_DB) flow/check_layout.tcl flow/check_common.tcl
+check-layout: $(LAYOUT_DB) flow/check_layout.tcl flow/check_common.tcl flow/design.tcl $(DESIGN_SETTINGS)
 	mkdir -p $(BUILD)/logs $(BUILD)/reports
 	CHECK_DB=$(LAYOUT_DB) CHECK_STAGE=$(LAYOUT_STAGE) CHECK_REPORT=$(BUILD)/reports/check_layout.txt \
 	  $(call TIMED,check_layout) $(OPENROAD) -log $(BUILD)/logs/check_layout.log flow/check_layout.tcl
 
 # Each fault must fail its own item with exit 1, not 2, which would mean it was not measured.
-check-layout-selftest: $(LAYOUT_DB) flow/check_layout.tcl flow/check_common.tcl
+check-layout-selftest: $(LAYOUT_DB) flow/check_layout.tcl flow/check_common.tcl flow/design.tcl $(DESIGN_SETTINGS)
 	mkdir -p $(BUILD)/check_layout_selftest
 	for pair in $(LAYOUT_FAULTS); do \
 	  fault=$${pair%:*}; item=$${pair#*:}; \

@@ -1,3 +1,5 @@
+source flow/design.tcl
+
 # pin edges
 proc pin_edge {name} {
   switch -glob -- $name {
@@ -206,18 +208,12 @@ proc plant_camera_bus_faults {block} {
 }
 
 # frozen outline
-# The outline that flow/floorplan.tcl fixes, in um, with the cell and macro area of
-# the synthesis that it was frozen on.
-proc frozen_outline {{script flow/floorplan.tcl}} {
-  set file [open $script]
-  set text [read $file]
-  close $file
+# The outline of the design's settings, in um, with the cell and macro area of the
+# synthesis that it was frozen on.
+proc frozen_outline {} {
   set outline [dict create]
   foreach name {frozen_area margin die_width die_height core_width core_height} {
-    if {![regexp -line "^set $name (\[0-9.\]+)$" $text -> value]} {
-      error "$script sets no $name"
-    }
-    dict set outline $name $value
+    dict set outline $name [design_setting $name]
   }
   return $outline
 }

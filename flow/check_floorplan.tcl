@@ -51,7 +51,7 @@ if {$fault ne ""} {
 }
 
 # outline
-# The die and core must be exactly those that flow/floorplan.tcl fixes.
+# The die and core must be exactly those of the design's settings.
 set die [$block getDieArea]
 set core [$block getCoreArea]
 dict with outline {
@@ -62,7 +62,7 @@ foreach name {die core} box [list $die $core] frozen [list $frozen_die $frozen_c
   set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   set expected [lmap value $frozen {expr {round($value * $dbu)}}]
   verdict [expr {$corners eq $expected}] \
-    "outline: $name ([um [$box xMin]] [um [$box yMin]]) ([um [$box xMax]] [um [$box yMax]]) as fixed in flow/floorplan.tcl ([join [lmap value $frozen {format %.3f $value}] {, }])"
+    "outline: $name ([um [$box xMin]] [um [$box yMin]]) ([um [$box xMax]] [um [$box yMax]]) as fixed in flow/designs/$design.tcl ([join [lmap value $frozen {format %.3f $value}] {, }])"
 }
 
 set die_width [expr {[$die xMax] - [$die xMin]}]

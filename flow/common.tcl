@@ -3,7 +3,8 @@ set build $::env(BUILD_DIR)
 set reports $build/reports
 file mkdir $reports
 
-set design annaba_fls
+source flow/design.tcl
+
 set vt_flavours {LVT SLVT}
 set macro_masters {fakeram_256x128 fakeregfile_128x64}
 

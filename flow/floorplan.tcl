@@ -8,7 +8,7 @@ foreach master $macro_masters {
   read_lef $platform/lef/$master.lef
 }
 read_verilog $build/synth/$design.synth.v
-link_design $design
+link_design $top
 read_sdc $::env(SDC_FILE)
 set_dont_use $dont_use
 set_dont_use $slvt_cells
@@ -33,16 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The outline is fixed at RTL freeze. It came from the three-lane RTL's synthesis,
-# whose cells and macros cover frozen_area, at 52% starting utilization on a 1.4:1
-# core. The die width is a whole number of M7 track triples, so the reserved camera
-# bus tracks repeat wherever the top places the block on its own triple grid.
-set frozen_area 20072.6
-set margin 1.08
-set die_width 234.816
-set die_height 168.210
-set core_width 232.470
-set core_height 166.050
+# The outline comes from the design's settings. The die width is a whole number of
+# M7 track triples, so the reserved camera bus tracks repeat wherever the top places
+# the block on its own triple grid.
+foreach name {frozen_area margin die_width die_height core_width core_height} {
+  set $name [design_setting $name]
+}
 set site_width 0.054
 set row_height 0.27
 set m7_pitch 0.064

@@ -80,7 +80,10 @@ for {set p 0} {$p < $positions} {incr p} {
 # and a word follow from the bit index. Registers of no position go to the
 # position slice that has the fewest bits so far.
 set word_bits [expr {$positions * $entry_bits}]
-set spill_positions [expr {[llength [dict get $registers {u_lane_feed g_split.spill_a}]] / $entry_bits}]
+set spill_positions 0
+if {[dict exists $registers {u_lane_feed g_split.spill_a}]} {
+  set spill_positions [expr {[llength [dict get $registers {u_lane_feed g_split.spill_a}]] / $entry_bits}]
+}
 set words [expr {[llength [dict get $registers {u_row_buffer entry}]] / 2 / $word_bits}]
 
 set members [dict create]
@@ -267,29 +270,53 @@ foreach row [$block getRows] {
   dict set row_orient [lindex [$row getOrigin] 1] [$row getOrient]
 }
 
+# slice widths
+# Every slice has the design's column count, and a column holds a flop and a gap of
+# two sites. A slice whose share of the band is narrower than that is widened, and
+# the others give up the width in proportion to their shares.
+set columns [design_setting slice_columns]
+set least_width [expr {$columns * ($flop_width + 2 * $site_width)}]
+set band_width [expr {$band_east - $band_west}]
+set narrow {}
+while 1 {
+  set free_width [expr {$band_width - [llength $narrow] * $least_width}]
+  set free_area 0.0
+  foreach slice $slice_order {
+    if {$slice ni $narrow} {
+      set free_area [expr {$free_area + [dict get $slice_area $slice]}]
+    }
+  }
+  set added 0
+  foreach slice $slice_order {
+    if {$slice in $narrow} {
+      dict set slice_width $slice $least_width
+      continue
+    }
+    set width [expr {int($free_width * [dict get $slice_area $slice] / $free_area)}]
+    set width [expr {$width / $site_width * $site_width}]
+    if {$width < $least_width} {
+      lappend narrow $slice
+      set added 1
+    }
+    dict set slice_width $slice $width
+  }
+  if {!$added} {
+    break
+  }
+}
+
 # site layout
-# The widest slice whose columns still fit a flop and a gap of two sites, and whose
-# rows fit the band, gives the columns. Slice rows are spread evenly over the band
-# height, so the registers of a slice never pack into a block of their own.
+# Slice rows are spread evenly over the band height, so the registers of a slice
+# never pack into a block of their own.
 set sites [open $reports/slice_sites.txt w]
 set summary {}
 set unit_counts [dict create]
 set x $band_west
 foreach slice $slice_order {
-  set width [expr {int(($band_east - $band_west) * [dict get $slice_area $slice] / $total_area)}]
-  set width [expr {$width / $site_width * $site_width}]
-  set registers [slice_registers $slice]
-
-  set columns 0
-  foreach candidate {64 32 16 8} {
-    lassign [slots $registers $candidate] rows placement
-    if {$width / $candidate >= $flop_width + 2 * $site_width && $rows <= $band_rows} {
-      set columns $candidate
-      break
-    }
-  }
-  if {$columns == 0} {
-    error "$slice does not fit a slice of [expr {$width / double($dbu)}] um"
+  set width [dict get $slice_width $slice]
+  lassign [slots [slice_registers $slice] $columns] rows placement
+  if {$width < $least_width || $rows > $band_rows} {
+    error "$slice does not fit [format %.2f [expr {$width / double($dbu)}]] um at $columns columns"
   }
   set column_pitch [expr {$width / $columns / $site_width * $site_width}]
 
