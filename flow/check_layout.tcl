@@ -320,7 +320,7 @@ item 4 "slice registers at their sites" {
       error "unparsed line in $sites_path: $text"
     }
     incr count
-    regexp {^[^/]+} [string map {\\ {}} $name] unit
+    regexp {^(g_lane\[\d+\]\.u_lane|[^/.]+)} [string map {\\ {}} $name] unit
     dict incr units $unit
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {

@@ -21,6 +21,8 @@ proc cell_area {inst} {
 }
 
 # sited registers
+# A unit that synthesis flattens into the top, as the split-word stage at four lanes,
+# keeps its name as a prefix with a dot.
 # Every operand, pipeline and result register of the lanes, the split-word stage and
 # the row buffer gets a site. Their valid bits and other control registers, the
 # clock gates and the row buffer's read select are left to the placer.
@@ -38,7 +40,7 @@ set unit_area [dict create]
 set registers [dict create]
 foreach inst [$block getInsts] {
   set name [unescaped [$inst getName]]
-  if {![regexp {^(g_lane\[\d+\]\.u_lane|u_lane_feed|u_row_buffer)/(.*)$} $name -> unit local]} {
+  if {![regexp {^(g_lane\[\d+\]\.u_lane|u_lane_feed|u_row_buffer)[/.](.*)$} $name -> unit local]} {
     continue
   }
   if {![dict exists $unit_area $unit]} {
@@ -331,7 +333,7 @@ foreach slice $slice_order {
     dict lappend flop_spans $row_index [list $site_x [expr {$site_x + [[$inst getMaster] getWidth]}]]
     puts $sites [format "%s %.3f %.3f %s %s" [$inst getName] [expr {$site_x / double($dbu)}] \
       [expr {$y / double($dbu)}] [$inst getOrient] [[$inst getMaster] getName]]
-    regexp {^[^/]+} [unescaped [$inst getName]] unit
+    regexp {^(g_lane\[\d+\]\.u_lane|[^/.]+)} [unescaped [$inst getName]] unit
     dict incr unit_counts $unit
   }
   set slice_um2 [expr {$width / double($dbu) * $band_height}]
