@@ -89,27 +89,46 @@ foreach order $chains {
 }
 close $listing
 
-# the buffers that drove only the scan outputs in the RTL have nothing left to drive
-# The nets are taken by name because a sort of their handles follows memory
-# addresses, and the order of deletion decides which ids later stages reuse.
-foreach name [lsort -unique $stale] {
-  set net [$block findNet $name]
-  set loads 0
-  set drivers {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      lappend drivers [$iterm getInst]
-    } else {
-      incr loads
+# unloaded drivers
+# The buffers that drove only the scan outputs in the RTL have nothing left to drive,
+# and once they are gone neither have the tie cells that fed them, so each round
+# takes the input nets of the cells that it removed. The nets are taken by name
+# because a sort of their handles follows memory addresses, and the order of
+# deletion decides which ids later stages reuse.
+set removed 0
+while {[llength $stale] > 0} {
+  set inputs {}
+  foreach name [lsort -unique $stale] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
     }
-  }
-  if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+    set loads 0
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads > 0 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
     foreach inst $drivers {
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend inputs [[$iterm getNet] getName]
+        }
+      }
       odb::dbInst_destroy $inst
+      incr removed
     }
     odb::dbNet_destroy $net
   }
+  set stale $inputs
 }
+puts "cells left without loads by the stitch, removed: $removed"
 
 set lengths [lmap order $chains {llength $order}]
 puts "scan chains: $chain_count, lengths [lsort -integer -unique $lengths], $total flops"
