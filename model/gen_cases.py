@@ -503,9 +503,6 @@ def short(lanes):
 
 CASES = [workload, staging, refused, pivots, config, prior, short]
 
-# expectations of a four-lane build, in a folder of their own
-FOUR_LANE_CASES = [workload]
-
 
 def main(argv=None):
     parser = argparse.ArgumentParser()
@@ -513,10 +510,11 @@ def main(argv=None):
     parser.add_argument("--only", action="append")
     args = parser.parse_args(argv)
 
-    sets = [(schedule.LANES, args.out, CASES), (4, os.path.join(args.out, "lanes4"), FOUR_LANE_CASES)]
-    for lanes, folder, builds in sets:
+    # a four-lane build expects its own counts, in a folder of their own
+    sets = [(schedule.LANES, args.out), (4, os.path.join(args.out, "lanes4"))]
+    for lanes, folder in sets:
         os.makedirs(folder, exist_ok=True)
-        for build in builds:
+        for build in CASES:
             if args.only and build.__name__ not in args.only:
                 continue
             case = build(lanes)
