@@ -1,0 +1,37 @@
+include = "signoff/annaba_fls4.limits.toml"
+design = "design4.json"
+patience = 3
+
+[files]
+synth = "build/annaba_fls4/synth/annaba_fls4.synth.v"
+odb = "build/annaba_fls4/final/annaba_fls4.final.odb"
+gds = "build/annaba_fls4/final/annaba_fls4.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.sv"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+# rst_n is sampled by one flop beside its pin and has an input delay in both
+# modes, so it is a synchronous input and needs no [[crossing]] entry.
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan script swaps the flops and stitches the eight chains after placement"
+
+# the bench names each run after its plusargs, the case folder included
+[power]
+workload = "test=workload,case_folder=lanes4"
