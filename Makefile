@@ -280,15 +280,20 @@ check-selftest: $(BUILD)/placed.odb flow/check_floorplan.tcl flow/check_common.t
 	done
 	@echo "check_floorplan: every fault failed its item"
 
-# testbench runs with the bound assertions, and the four-lane workload
-include tb/assertions.mk tb/lanes4.mk
+# testbench runs with the bound assertions, at three lanes and at four
+include tb/assertions.mk tb/lanes4.mk tests/assertions4.mk
 
+# Both designs' function checks and constraints. The four-lane design's --early run
+# takes its slice database, which has the taps and the sited flops.
 ci:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out $(BUILD)/signoff/function
-	$(MAKE) bench-assertions bench-lanes4
-	$(MAKE) place
-	signoff run signoff/$(DESIGN).toml --early $(BUILD)/placed.odb -j $(NUM_CORES) --out $(BUILD)/signoff/early
-	$(MAKE) check
+	signoff run signoff/annaba_fls.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/annaba_fls/signoff/function
+	signoff run signoff/annaba_fls4.toml --only lock,design,bench,mutants,coverage -j $(NUM_CORES) --out build/annaba_fls4/signoff/function
+	$(MAKE) bench-assertions bench-lanes4 bench-assertions4
+	$(MAKE) place DESIGN=annaba_fls
+	signoff run signoff/annaba_fls.toml --early build/annaba_fls/placed.odb -j $(NUM_CORES) --out build/annaba_fls/signoff/early
+	$(MAKE) check DESIGN=annaba_fls
+	$(MAKE) slices DESIGN=annaba_fls4
+	signoff run signoff/annaba_fls4.toml --early build/annaba_fls4/slices.odb -j $(NUM_CORES) --out build/annaba_fls4/signoff/early
 
 # overflow regions of the global route over the floorplan
 $(BUILD)/reports/congestion_map.png: $(BUILD)/groute.odb $(FINAL)/$(DESIGN).final.def flow/congestion_map.py

@@ -307,6 +307,18 @@ while 1 {
   }
 }
 
+# At four lanes eight slices of the least width are wider than the bank row, so the
+# band runs on past the last bank into the free east end of the core.
+set slices_width 0
+foreach slice $slice_order {
+  incr slices_width [dict get $slice_width $slice]
+}
+set band_widened [expr {max(0, $band_west + $slices_width - $band_east)}]
+set band_east [expr {$band_east + $band_widened}]
+if {$band_east > [$core xMax]} {
+  error "slices of $columns columns need [format %.2f [expr {$slices_width / double($dbu)}]] um, more than the core holds"
+}
+
 # site layout
 # Slice rows are spread evenly over the band height, so the registers of a slice
 # never pack into a block of their own.
@@ -384,9 +396,10 @@ foreach inst [$block getInsts] {
 }
 
 set report [open $reports/slices.txt w]
-puts $report [format "band x %.2f to %.2f um, y %.2f to %.2f um, channel %.2f um" \
+puts $report [format "band x %.2f to %.2f um, y %.2f to %.2f um, channel %.2f um, widened past the last bank by %.2f um" \
   [expr {$band_west / double($dbu)}] [expr {$band_east / double($dbu)}] \
-  [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}] [expr {$channel / double($dbu)}]]
+  [expr {$band_bottom / double($dbu)}] [expr {$band_top / double($dbu)}] [expr {$channel / double($dbu)}] \
+  [expr {$band_widened / double($dbu)}]]
 foreach line $summary {
   puts $report $line
 }
