@@ -80,11 +80,88 @@ proc eco_repair_hold {margin} {
   read_sdc $::env(SDC_FILE)
 }
 
+# wire ends on a pin at a gcell line
+# The detailed router cuts its wires where its regions meet, on gcell lines, and
+# in an incremental route a region takes a routed net's pin whenever one of the
+# net's wire ends on that pin lies inside it or on its edge. A region that holds
+# none of the pin's access points stops the route with DRT-1231. In eco-13 the
+# wires of u_egress/entry[9].data[24]/SE and u_row_buffer/entry[1512]/D, untouched
+# since the route stage, ended at x = 207.480 and 191.520 um, on region edges, with
+# every access point of the pin across the line. Such nets lose their wires before
+# each route and are routed again from their guides.
+proc nets_ending_on_pins_at_gcell_lines {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set x0 [lindex [$grid getGridX] 0]
+  set step_x [expr {[lindex [$grid getGridX] 1] - $x0}]
+  set y0 [lindex [$grid getGridY] 0]
+  set step_y [expr {[lindex [$grid getGridY] 1] - $y0}]
+  set decoder [odb::dbWireDecoder]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK} || [$net getWire] eq "NULL" || [llength [$net getGuides]] == 0} {
+      continue
+    }
+
+    # pin shapes that a gcell line crosses
+    set shapes {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      if {([$box xMax] - $x0) / $step_x == ([$box xMin] - 1 - $x0) / $step_x
+          && ([$box yMax] - $y0) / $step_y == ([$box yMin] - 1 - $y0) / $step_y} {
+        continue
+      }
+      foreach geometry [$iterm getGeometries] {
+        lassign $geometry layer rect
+        if {[$layer getType] eq "ROUTING"} {
+          lappend shapes [list [$layer getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+      }
+    }
+    if {[llength $shapes] == 0} {
+      continue
+    }
+
+    # wire points and vias on a gcell line over one of those shapes
+    $decoder begin [$net getWire]
+    set layer ""
+    set found 0
+    while {!$found && [set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set layer [[$decoder getLayer] getName]
+        continue
+      } elseif {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+        lassign [$decoder getPoint] x y
+      } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+        set via [expr {$op == $odb::dbWireDecoder_VIA ? [$decoder getVia] : [$decoder getTechVia]}]
+        set bottom [[$via getBottomLayer] getName]
+        set layer [expr {$layer eq $bottom ? [[$via getTopLayer] getName] : $bottom}]
+      } else {
+        continue
+      }
+      if {($x - $x0) % $step_x != 0 && ($y - $y0) % $step_y != 0} {
+        continue
+      }
+      foreach shape $shapes {
+        lassign $shape name xl yl xh yh
+        if {$name eq $layer && $x >= $xl && $x <= $xh && $y >= $yl && $y <= $yh} {
+          set found 1
+          break
+        }
+      }
+    }
+    if {$found} {
+      lappend nets $net
+    }
+  }
+  $decoder -delete
+  return $nets
+}
+
 # detailed route of the rerouted nets
-# The router can stop in its pin access step with DRT-1231 on a pin of a cell that
-# the ECO did not touch, whose neighbour moved or grew. Those pins' nets lose their
-# wires as well and the route runs again; so do the nets of any violations that
-# a route leaves, up to four attempts in all.
+# A DRT-1231 stop that the step above does not foresee is still caught: the nets of
+# that pin's cell lose their wires as well and the route runs again; so do the nets
+# of any violations that a route leaves, up to four attempts in all.
 proc access_point_misses {text} {
   set pins {}
   foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
@@ -163,6 +240,11 @@ proc nets_near_violations {file} {
 proc route_eco {} {
   global block build reports round attempt
   while {1} {
+    set edge_nets [nets_ending_on_pins_at_gcell_lines]
+    foreach net $edge_nets {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco detailed route, attempt $attempt: [llength $edge_nets] nets end on a pin at a gcell line and lose their wires"
     file delete -force $reports/eco_drc.rpt
     utl::teeStringBegin
     set failed [catch {
