@@ -293,3 +293,84 @@ three lanes, the accumulation order, ``scan_en`` held at 0 in ``func``, and the
 three-lane outline of about 232 x 166 um, which holds the 185 um macro row.
 No failure of the four-stage multiply-add was shown, but no lane path slack
 is recorded yet, so the three-lane synthesis and placement must show it.
+
+Four-lane derivative
+--------------------
+
+The four-lane derivative ``annaba_fls4`` builds the frozen RTL at the planned
+four lanes as a design of its own beside the released three-lane block. Its
+plan was reviewed in the same way, and the findings below were fixed in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The twelve runs of the design file read the three-lane cases, and the
+       bench compares each reported count with its case file. At four lanes
+       the workload reports 24,927 cycles against the file's 32,604, and every
+       other run replays at least one model case, so all twelve would fail.
+     - high
+     - The model writes all seven cases at four lanes into
+       ``tests/cases/lanes4``. The derivative's design file ``design4.json``
+       defines ``FLS_LANES`` as 4 for the design and the bench, and each of
+       its twelve runs names that folder.
+     - ``signoff run signoff/annaba_fls4.toml --only design,bench,mutants,coverage``
+       in ``make ci`` (twelve runs bit-exact with ``FIGURE lanes 4``, 24,927
+       and 11,000 cycles), and ``make bench-assertions4``. The four-lane
+       build against the three-lane cases fails on its counts.
+   * - R17
+     - A full build takes about five hours and up to 34 GB at eight threads,
+       so two designs in a row exceed one session, and side by side about
+       66 GB exceed the machine's 47 GB.
+     - high
+     - Each design has its own build folder and ``make signoff
+       DESIGN=NAME``, and a build resumes from its saved stages in a later
+       session of the same checkout. The two designs never overlap in
+       detailed routing or the ECO stage.
+     - each design's ``make signoff`` from a clean checkout, recorded with
+       the sessions and stages that it spanned (open)
+   * - R18
+     - The slice stage looked up the spill registers, which four lanes do not
+       build, and its column rule would give 8 columns to position slices of
+       about 21.5 um while the lanes kept 16. The floorplan and layout checks
+       parsed the outline out of the floorplan script.
+     - medium
+     - Each design's settings file (``flow/designs/``) holds its lane count,
+       design file, outline and slice columns, and the stages and checks read
+       it. The slice stage builds both lane counts and gives every slice the
+       same column count.
+     - the three-lane synthesis and databases through the clock tree equal
+       release 1.0's build byte for byte (``place-13``, ``cts-15``), and the
+       derivative's placement (``fls4-place-01``)
+   * - R19
+     - Under W0 to W3 alone the four-lane band's 7,876 sited flops would cover
+       44% and its own cells 96% of the area.
+     - medium
+     - The band spans the whole macro row as released. Eight slices of 16
+       columns need 186.6 um against the row's 183.8 um, so the band runs
+       2.82 um past the last bank.
+     - the band density of the placed database (38.2 to 39.0% of each
+       position slice) and its global route with no overflow
+       (``fls4-place-01``)
+   * - R20
+     - The three-lane lock holds the frozen die, so the project's copy and
+       its release run had to be renewed. The plan's first four-lane outline
+       came from an estimate 1,400 cells too high for the split-word stage.
+     - medium
+     - The lock is copied again and the release run repeated (release
+       1.0.1). The derivative's outline is fixed from its first synthesis.
+     - the lock check of both designs, and the derivative's synthesis record
+       (``fls4-synth-01``: 72,218 cells, die 237.696 x 170.370 um)
+
+The revision's other parts were checked without a failing case: the macro
+row, the pin edges, the throughput at four lanes, eight chains of about 1,925
+flops, the IR drop, the lanes' multiply stage with the unused SLVT share, the
+broadcast span, the macro clock windows and hold margins, reset and modes,
+the ``FLS_LANES`` define through synthesis and the design file, and the cell
+ceiling of the limits.

@@ -87,6 +87,8 @@ route-06     e94981d  det. route  +8.2      0           -15.8      0        0   
 eco-12       e94981d  ECO         stopped   stopped     stopped    n/a      2,344 not recorded not recorded
 eco-13       e94981d  ECO         +8.2      0           +5.0       n/a      0     not recorded 81,496
 signoff-08   e94981d  sign-off    +8.2      0           +5.0       n/a      0     23,018       76,188
+place-13     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
+cts-15       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -297,3 +299,28 @@ passed, 0 failed``.
 ``.ci/run`` on a clean clone of commit 098da23 (the last commit that touches
 a CI input), with an empty HOME, beside the own checks of ``signoff-08``,
 took 30 minutes and ended ``4 passed, 0 failed``.
+
+- ``place-13`` and ``cts-15``: a clean clone of commit 02eba47, in which
+  every stage reads the design's settings file and the slice stage handles
+  both lane counts, built from an empty build folder at 8 threads up to the
+  clock tree. Its synthesized netlist and its floorplan, grid, scan, slice,
+  global, placed and clock tree databases equal those of ``signoff-08``'s
+  build (``place-12``, ``cts-14``, the flow of commit 959c5da, as released
+  in 1.0) byte for byte, compared with ``cmp``. The later removal of the
+  tie cells that the scan stitch left (commit 2e576c9) moves the three-lane
+  databases from the global stage on.
+
+Four-lane derivative
+--------------------
+
+============= ======== =========== ========= =========== ========== ======== ===== ============ ========
+Run           RTL      Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow DRC   Area (um2)   Cells
+============= ======== =========== ========= =========== ========== ======== ===== ============ ========
+fls4-synth-01 e94981d  synthesis   n/a       n/a         n/a        n/a      n/a   10,205       72,218
+fls4-place-01 e94981d  placement   +47.9     0           -15.6      0        n/a   22,353       76,044
+============= ======== =========== ========= =========== ========== ======== ===== ============ ========
+
+- ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
+  (``DESIGN=annaba_fls4``) in the working build at 4 threads, the flow of
+  commit b81de89, with the global route of the placed database
+  (``fls4_01.rst``). The overflow is that route's.
