@@ -313,14 +313,31 @@ took 30 minutes and ended ``4 passed, 0 failed``.
 Four-lane derivative
 --------------------
 
-============= ======== =========== ========= =========== ========== ======== ===== ============ ========
-Run           RTL      Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow DRC   Area (um2)   Cells
-============= ======== =========== ========= =========== ========== ======== ===== ============ ========
-fls4-synth-01 e94981d  synthesis   n/a       n/a         n/a        n/a      n/a   10,205       72,218
-fls4-place-01 e94981d  placement   +47.9     0           -15.6      0        n/a   22,353       76,044
-============= ======== =========== ========= =========== ========== ======== ===== ============ ========
+=============== ======== =========== ========= =========== ========== ======== ===== ============ ========
+Run             RTL      Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow DRC   Area (um2)   Cells
+=============== ======== =========== ========= =========== ========== ======== ===== ============ ========
+fls4-synth-01   e94981d  synthesis   n/a       n/a         n/a        n/a      n/a   10,205       72,218
+fls4-place-01   e94981d  placement   +47.9     0           -15.6      0        n/a   22,353       76,044
+fls4-cts-01     e94981d  clock tree  +1.3      0           +9.9       not run  n/a   23,590       84,702
+fls4-groute-01  e94981d  gl. route   +12.4     0           -1.3       0        n/a   23,749       86,080
+=============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
   (``DESIGN=annaba_fls4``) in the working build at 4 threads, the flow of
   commit b81de89, with the global route of the placed database
   (``fls4_01.rst``). The overflow is that route's.
+
+- ``fls4-cts-01`` and ``fls4-groute-01``: a clean clone of commit b6db8bf,
+  built from an empty build folder at 8 threads with ``make groute
+  DESIGN=annaba_fls4``. Its placed database equals that of
+  ``fls4-place-01`` byte for byte. The clock tree's repair added 2,553 hold
+  buffers and left 37 SLVT cells, and the global route's repair 131 SLVT
+  cells (0.16%). The global route needed the router's extra iterations and
+  ended with no overflow, 25.59% of the resources used, and the worst setup
+  endpoints in the lanes' multiply stage. Hold is before the detailed
+  route's repair.
+
+``.ci/run`` on a clean clone of commit 1d664c7, with an empty HOME and
+``NUM_CORES=4``, beside the four-lane design's global stage at 8 threads,
+took 52 minutes 40 seconds and ended ``4 passed, 0 failed``. It now holds
+both designs' function checks and ``--early`` runs.
