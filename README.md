@@ -6,62 +6,84 @@ the vector DSP over a 128-bit AXI4-Stream, builds the 80-state information
 matrix of a five-keyframe window, adds the prior, factors it as LDLT with three
 FP32 fused multiply-add lanes, returns the state increment on a second
 128-bit stream, and marginalizes the oldest keyframe into a dense prior. It
-is one flat ASAP7 block at 850 MHz with nine SRAM macros.
+is one flat ASAP7 block at 850 MHz with nine SRAM macros, built as two
+designs from the same frozen RTL: `annaba_fls` at three lanes, released and
+signed off, and the derivative `annaba_fls4` at four lanes, which gives the
+requirements' four-lane throughput and is not signed off yet.
 
 ![routed layout](runs/routed.png)
 
 The picture is the final database of run `signoff-08` at three lanes: the
 seven 256 x 128 banks along the north edge, the staging pair in the
 north-west corner, and the slice band south of the macros, where the row
-buffer's four entry positions alternate with the three lanes. The placed
-picture of `place-06` is `runs/placed.png`.
+buffer's four entry positions alternate with the three lanes. The four-lane
+placement is `runs/fls4_placed.png`.
 
-**Status: SIGNOFF PASS in `signoff-08`, from a clean checkout; release
-1.0.1.** The RTL is frozen at commit e94981d. `signoff-08` is `make signoff`
-in a clean clone built from an empty build folder at 8 threads
-(`place-12`, `cts-14`, `groute-16`, `route-06`, `eco-13`), whose flow,
-RTL and constraints are those of commit 959c5da. It passes 27 checks,
-setup, hold, clock slew and port skew in both modes at every corner among
-them (`runs/signoff_08.rst`). Its figures are in the table below and in
-`runs/signoff.csv`. Since commit 75f1f55 a build of one commit repeats
-byte for byte through the clock tree (`runs/README.rst`, `place-12`).
+**Status of `annaba_fls`: SIGNOFF PASS in `signoff-08`, from a clean
+checkout; release 1.0.1 (commit e8ff4b4).** The RTL is frozen at commit
+e94981d. `signoff-08` is `make signoff` in a clean clone built from an empty
+build folder at 8 threads (`place-12`, `cts-14`, `groute-16`, `route-06`,
+`eco-13`), whose flow, RTL and constraints are those of commit 959c5da. It
+passes 27 checks, setup, hold, clock slew and port skew in both modes at
+every corner among them (`runs/signoff_08.rst`). Its figures are in the
+table below and in `runs/signoff.csv`.
+
+Since release 1.0.1 every stage reads a settings file of its design, and a
+clean clone of commit 02eba47 repeated `signoff-08`'s synthesis and its
+databases through the clock tree byte for byte (`place-13`, `cts-15`). Two
+later changes move the three-lane databases from the global stage on: the
+scan stitch removes the tie cells that fed the scan outputs' buffers (commit
+2e576c9), and the ECO stage routes again, before each detailed route, the
+nets whose wires end on a pin at a gcell line, which caused the DRT-1231
+stops (commit b6db8bf). A three-lane build with the present flow has not
+been signed off, so the signed-off three-lane block is built from release
+1.0.1's commit.
+
+**Status of `annaba_fls4`: not signed off.** Its twelve bench runs, mutants
+and coverage pass at four lanes. A clean clone of commit b6db8bf has built
+it through the global route at 8 threads (`fls4-groute-01`: no overflow,
++12.4 ps setup at SS), and its detailed route, ECO and sign-off run are
+still to come.
 
 ## Targets and measured results
 
-Figures are from `signoff-08` (the clean build above, RTL of commit
-e94981d) and the runs named; `runs/README.rst` has the table of runs.
+Figures are from the runs named; `runs/README.rst` has the table of runs and
+the commit of each. Three-lane figures are from `signoff-08` (RTL e94981d,
+flow of commit 959c5da), four-lane figures from `fls4-synth-01` to
+`fls4-groute-01` (flow of commit b6db8bf) and from the four-lane function
+checks of `make ci` (commit 2c4a727).
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +8.2 ps (+319.0 ps at TT, +385.5 ps at FF) | signoff-08 |
-| Setup, `shift` | 10 ns | met (+3.55 ns at SS) | signoff-08 |
-| Hold, SS, TT and FF | slack 0 | +11.5 ps at SS, +9.5 ps at TT, +5.0 ps at FF, the same in both modes | signoff-08 |
-| Port register skew, `func` | 5% of the period (58.8 ps) | 42.4 ps at SS, 35.4 ps at TT, 30.9 ps at FF | signoff-08 |
-| Clock slew at TT | 60 ps | 44.6 ps, 0 of 15,229 register clock pins over | signoff-08 |
-| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-08 |
-| DRC | no rule beyond a stock block's | the sign-off command's deck: 0 markers beyond stock in the 82 of 408 windows that it reads, 45,621 markers in 15 stock rules; the other 326 windows not checked | signoff-08 |
-| LVS, routing | clean | clean | signoff-08 |
-| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-08 |
-| Static IR drop | 3% per rail | 0.959% (VDD), 0.901% (VSS) | signoff-08 |
-| Power, TT, workload | estimate | 76.2 mW | signoff-08 |
-| Solve, full window | 37,333 cycles at three lanes (28,000 x 4/3) | 32,604 | signoff-08, model-02 |
-| Marginalization | 16,000 cycles at three lanes (12,000 x 4/3) | 14,554 | signoff-08, model-02 |
-| Placed cells | about 52,000 | 76,188 (66,776 synthesized) | signoff-08, synth-05 |
-| Starting utilization | 52% | 52.0% (synth-03), 51.81% with the present synthesis | synth-03, synth-05 |
-| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-08 |
-| Global route overflow | 0 before detailed routing | 0 | groute-16 |
-| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-08 |
-| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-08 |
-| SLVT share | at most 25% | 124 cells, 0.16% | signoff-08 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-08 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-08 |
+| Target | Limit | `annaba_fls`, three lanes | Run | `annaba_fls4`, four lanes | Run |
+|---|---|---|---|---|---|
+| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +8.2 ps (+319.0 ps at TT, +385.5 ps at FF) | signoff-08 | +12.4 ps at global route, not signed off | fls4-groute-01 |
+| Setup, `shift` | 10 ns | met (+3.55 ns at SS) | signoff-08 | not signed off | |
+| Hold, SS, TT and FF | slack 0 | +11.5 ps at SS, +9.5 ps at TT, +5.0 ps at FF, the same in both modes | signoff-08 | -1.3 ps at global route, before the detailed route's repair | fls4-groute-01 |
+| Port register skew, `func` | 5% of the period (58.8 ps) | 42.4 ps at SS, 35.4 ps at TT, 30.9 ps at FF | signoff-08 | not signed off | |
+| Clock slew at TT | 60 ps | 44.6 ps, 0 of 15,229 register clock pins over | signoff-08 | not signed off | |
+| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-08 | not signed off | |
+| DRC | no rule beyond a stock block's | the sign-off command's deck: 0 markers beyond stock in the 82 of 408 windows that it reads, 45,621 markers in 15 stock rules; the other 326 windows not checked | signoff-08 | not signed off | |
+| LVS, routing | clean | clean | signoff-08 | not signed off | |
+| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-08 | not signed off | |
+| Static IR drop | 3% per rail | 0.959% (VDD), 0.901% (VSS) | signoff-08 | not signed off | |
+| Power, TT, workload | estimate | 76.2 mW | signoff-08 | not signed off | |
+| Solve, full window | 28,000 cycles at four lanes (37,333 at three) | 32,604 | signoff-08, model-02 | 24,927 | make ci |
+| Marginalization | 12,000 cycles at four lanes (16,000 at three) | 14,554 | signoff-08, model-02 | 11,000 | make ci |
+| Placed cells | about 52,000 | 76,188 (66,776 synthesized) | signoff-08, synth-05 | 76,044 placed with 5,351 taps (72,218 synthesized) | fls4-place-01, fls4-synth-01 |
+| Starting utilization | 52% | 52.0% (synth-03), 51.81% with the present synthesis | synth-03, synth-05 | 52.00% | fls4-synth-01 |
+| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-08 | die 237.696 x 170.370 um, core 235.494 x 168.210 um (1.4000) | fls4-synth-01 |
+| Global route overflow | 0 before detailed routing | 0 | groute-16 | 0 | fls4-groute-01 |
+| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-08 | 8 chains of 1,925 or 1,926 flops (15,405) | fls4-place-01 |
+| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-08 | 7,876 sited, not routed yet | fls4-place-01 |
+| SLVT share | at most 25% | 124 cells, 0.16% | signoff-08 | 131 cells, 0.16%, at global route | fls4-groute-01 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-08 | 93.3% and 95.0% | make ci |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-08 | 99.1% lines, 98.3% branches | make ci |
 
 ## Release 1.0.1
 
-Release 1.0.1 is the commit that adds this section. It shares release 1.0's
-signed-off database, that of `signoff-08`, and changes no file that builds it
-or that the sign-off command reads from the build. Against release 1.0 it
-changes the following.
+Release 1.0.1 is commit e8ff4b4, the commit that added this section. It
+shares release 1.0's signed-off database, that of `signoff-08`, and changes
+no file that builds it or that the sign-off command reads from the build.
+Against release 1.0 it changes the following.
 
 - The locked limits are copied again. The three-lane die is now a goal
   (`die_area_um2` at most 39,499 um2, against 39,498.4 um2 in `signoff-08`),
@@ -84,8 +106,8 @@ it: SIGNOFF PASS, 29 checks, lock, goals and record among them
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section. Its RTL (frozen at commit
-e94981d), constraints, sign-off configuration and flow are those of commit
+Release 1.0 is commit 1616540, the commit that added this section. Its RTL
+(frozen at commit e94981d), constraints, sign-off configuration and flow are those of commit
 959c5da, on which `signoff-08` ran; the commits after it change records,
 documents, `runs/signoff.csv` and the wording of `signoff/pending` only.
 
@@ -109,22 +131,29 @@ documents, `runs/signoff.csv` and the wording of `signoff/pending` only.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
-  table with findings R1 to R15 (`doc/design_review.rst`), hand-off views
+  table with findings R1 to R20 (`doc/design_review.rst`), hand-off views
   (`doc/handoff.rst`) and integration notes (`doc/integration.rst`),
 - bit-exact reference model and schedule model at three and four lanes
-  (`model/`), and the cases that it writes (`tests/cases/`, with the
-  four-lane workload in `tests/cases/lanes4/`),
+  (`model/`), and the cases that it writes at three lanes (`tests/cases/`)
+  and at four (`tests/cases/lanes4/`),
 - the RTL at three lanes (`rtl/`), frozen at commit e94981d, with the
   split-word stage `fls_lane_feed`, the four-stage lane, the issue rule of
   three ops in four cycles and the word-gated row buffer; `fls_pkg::LANES`
   also builds at four,
 - the self-checking testbench (`tb/`): twelve runs pass bit-exact with the
-  model's counts, with the split-word and row-buffer assertions bound in
-  (`make bench-assertions`), and the four-lane workload (`make bench-lanes4`),
-- the flow from synthesis to GDS, with the two-round ECO stage that repairs
+  model's counts at three lanes (`design.json`) and at four
+  (`design4.json`, `FIGURE lanes 4`, 24,927 and 11,000 cycles), with the
+  split-word and row-buffer assertions bound in (`make bench-assertions`,
+  `make bench-assertions4`), and mutants and coverage pass for both designs,
+- the flow from synthesis to GDS for both designs, each with its settings
+  file in `flow/designs/` (lane count, design file, outline, slice columns),
+  with the two-round ECO stage that repairs
   slew, setup and hold on extracted parasitics and gives each macro its own
   clock buffer and moves clock leaf buffers that the tree builder left far
-  from their registers (`runs/eco_05.rst`),
+  from their registers (`runs/eco_05.rst`); its DRT-1231 stops came from
+  wires that ended on a router region's edge on a pin whose access points
+  lay across it, and such nets are now routed again before each detailed
+  route (commit b6db8bf, not yet run in a full ECO round),
 - sign-off: SIGNOFF PASS in `signoff-08`, `make signoff` from a clean
   checkout, with setup, hold, clock slew, port skew, slew and capacitance
   met in `func` and `shift` at SS, TT and FF; `signoff run --release` on its
@@ -147,6 +176,10 @@ Closed:
   figures in `doc/integration.rst` are those of `signoff-08`.
 
 Open (the misses with a figure are rows of `signoff/pending`):
+- the four-lane design's detailed route, ECO, sign-off run, own checks,
+  views and integration notes, and release 1.1,
+- a three-lane build with the present flow (tie cells removed, the ECO's
+  DRT-1231 step) and its `make signoff`,
 - DRC beyond the sign-off command's sample: its deck reads 82 of the die's
   408 windows of 10 um, and the other 326 are not checked by any check of
   the project. DRC is the command's check, so the project keeps none of its
@@ -170,12 +203,12 @@ such script.
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | top-level testbench and the project's own macro and clock-gate models |
 | `model/` | reference model, schedule model and case generator |
-| `tests/cases/` | cases generated by `model/gen_cases.py` |
+| `tests/cases/` | cases generated by `model/gen_cases.py`, three-lane and in `lanes4/` four-lane |
 | `tests/unit/` | unit benches of the lanes, reciprocal, memories and stream units |
 | `constraints/` | SDC by mode |
-| `flow/` | ORFS synthesis settings, the own Tcl stages and the layout and view checks |
+| `flow/` | ORFS synthesis settings, the own Tcl stages, the layout and view checks, and each design's settings in `designs/` |
 | `checks/` | scan shift and four-state reset simulations |
-| `signoff/` | sign-off configuration, the locked limits and the open items |
+| `signoff/` | sign-off configuration of each design, the locked limits and the open items |
 | `doc/` | specification, interface, design review and hand-off views |
 | `runs/` | table of runs, run records and the pictures |
 
@@ -189,10 +222,17 @@ The test command, which CI calls through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run signoff/annaba_fls.toml --only
-lock,design,bench,mutants,coverage`, the bench with its assertions bound and
-the four-lane workload, the flow through placement, `signoff run --early` on
-the placed database and the floorplan check.
+It runs `signoff run --only lock,design,bench,mutants,coverage` for both
+designs, the bench with its assertions bound at three and four lanes and the
+four-lane workload, the three-lane flow through placement with `signoff run
+--early` on the placed database and the floorplan check, and the four-lane
+flow through the slice stage with `signoff run --early` on that database.
+
+`DESIGN` selects the design: `annaba_fls` (the default, three lanes) or
+`annaba_fls4` (four lanes), each with its own build folder, so that
+`make signoff DESIGN=annaba_fls4` builds and signs off the derivative and
+resumes from its saved stages. The two designs' detailed routes and ECO
+stages take up to 34 GB each at 8 threads and must not run side by side.
 
 Outside CI, `make final` builds the level stage by stage into
 `build/annaba_fls/` up to the final database and GDS, `make views` writes the
