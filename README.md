@@ -107,9 +107,10 @@ it: SIGNOFF PASS, 29 checks, lock, goals and record among them
 ## Release 1.0
 
 Release 1.0 is commit 1616540, the commit that added this section. Its RTL
-(frozen at commit e94981d), constraints, sign-off configuration and flow are those of commit
-959c5da, on which `signoff-08` ran; the commits after it change records,
-documents, `runs/signoff.csv` and the wording of `signoff/pending` only.
+(frozen at commit e94981d), constraints, sign-off configuration and flow are
+those of commit 959c5da, on which `signoff-08` ran; the commits after it up
+to release 1.0 change records, documents, `runs/signoff.csv` and the wording
+of `signoff/pending` only.
 
 - `make signoff` in a clean clone, from an empty build folder at 8 threads:
   SIGNOFF PASS, 27 checks (`runs/signoff_08.rst`). The table above quotes
