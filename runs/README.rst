@@ -335,7 +335,12 @@ fls4-groute-01  e94981d  gl. route   +12.4     0           -1.3       0        n
   cells (0.16%). The global route needed the router's extra iterations and
   ended with no overflow, 25.59% of the resources used, and the worst setup
   endpoints in the lanes' multiply stage. Hold is before the detailed
-  route's repair.
+  route's repair. On its database, with placement parasitics, every path
+  into the four lanes' operand registers, the row buffer's broadcast
+  included, had at least +282.8 ps at SS (``g_lane[0]`` operand A, from
+  ``u_sequencer/pivot_fail_state[0]``), and the worst path into each lane's
+  operands started in the sequencer or a bank's read register, not in the
+  row buffer.
 
 ``.ci/run`` on a clean clone of commit 1d664c7, with an empty HOME and
 ``NUM_CORES=4``, beside the four-lane design's global stage at 8 threads,
