@@ -320,6 +320,9 @@ item 4 "slice registers at their sites" {
       error "unparsed line in $sites_path: $text"
     }
     incr count
+
+    # At four lanes synthesis flattens the split-word stage into the top, so its
+    # registers are named u_lane_feed.<register>, not u_lane_feed/<register>.
     regexp {^(g_lane\[\d+\]\.u_lane|[^/.]+)} [string map {\\ {}} $name] unit
     dict incr units $unit
     set inst [$block findInst $name]
@@ -345,12 +348,22 @@ item 4 "slice registers at their sites" {
     figure [format "%-18s %5d sited registers, %d more than 2 um away" $unit [dict get $units $unit] $away]
   }
 
-  # The lanes, the split-word stage and the row buffer must each have sited registers.
-  set expected [lsort -unique -dictionary [concat [lmap inst [$block getInsts] {
+  # Every lane of the design, the split-word stage and the row buffer must have
+  # sited registers, and the database must build exactly the design's lanes.
+  set lanes [design_setting lanes]
+  set built [lsort -unique -dictionary [lmap inst [$block getInsts] {
     expr {[regexp {^(g_lane\[\d+\]\.u_lane)/} [string map {\\ {}} [$inst getName]] -> lane] ? $lane : [continue]}
-  }] u_lane_feed u_row_buffer]]
+  }]]
+  set expected {}
+  for {set k 0} {$k < $lanes} {incr k} {
+    lappend expected "g_lane\[$k\].u_lane"
+  }
+  lappend expected u_lane_feed u_row_buffer
   set unsited [lmap unit $expected {expr {[dict exists $units $unit] ? [continue] : $unit}}]
-  verdict [expr {[llength $expected] > 2 && [llength $unsited] == 0}] "every lane, the split-word stage and the row buffer have sited registers [lrange $unsited 0 4]"
+  if {$built ne [lrange $expected 0 end-2]} {
+    lappend unsited "(the database has [llength $built] lanes, the design $lanes)"
+  }
+  verdict [expr {[llength $unsited] == 0}] "every lane, the split-word stage and the row buffer have sited registers [lrange $unsited 0 4]"
   verdict [expr {$count > 0 && [llength $missing] == 0}] "every recorded slice register exists [lrange $missing 0 4]"
   verdict [expr {$count > 0 && [llength $far] == 0}] "[llength $far] of $count more than 2 um from their sites [lrange $far 0 4]"
 }
