@@ -327,24 +327,26 @@ check-layout-selftest: $(LAYOUT_DB) flow/check_layout.tcl flow/check_common.tcl 
 	@echo "check_layout: every fault failed its item"
 
 # own checks on the final netlist
+# Each design has its own run folders, so that one design's checks never
+# overwrite the other's.
 GATE_NETLIST ?= $(FINAL)/$(DESIGN).final.v
-CHECKS := $(dir $(BUILD))checks
+CHECKS := $(BUILD)/checks
 
 .PHONY: scan-flush scan-flush-broken reset-x reset-x-broken
 
 scan-flush: $(GATE_NETLIST)
-	python3 checks/scan/flush.py --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush
+	python3 checks/scan/flush.py --design $(DESIGN) --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush
 
 # Each broken copy must end in the check's own failure (exit 1), not in a crash (exit 2).
 scan-flush-broken: $(GATE_NETLIST)
-	python3 checks/scan/flush.py --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush_se --broken se; test $$? -eq 1
-	python3 checks/scan/flush.py --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush_si --broken si; test $$? -eq 1
+	python3 checks/scan/flush.py --design $(DESIGN) --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush_se --broken se; test $$? -eq 1
+	python3 checks/scan/flush.py --design $(DESIGN) --netlist $(GATE_NETLIST) --work $(CHECKS)/scan_flush_si --broken si; test $$? -eq 1
 
 reset-x: $(GATE_NETLIST)
-	python3 checks/reset/reset_x.py --netlist $(GATE_NETLIST) --work $(CHECKS)/reset_x
+	python3 checks/reset/reset_x.py --design $(DESIGN) --netlist $(GATE_NETLIST) --work $(CHECKS)/reset_x
 
 reset-x-broken:
-	python3 checks/reset/reset_x.py --work $(CHECKS)/reset_x_broken --broken; test $$? -eq 1
+	python3 checks/reset/reset_x.py --design $(DESIGN) --work $(CHECKS)/reset_x_broken --broken; test $$? -eq 1
 
 # the whole level, outside CI
 # The own checks run after the sign-off command, each on the final database or
@@ -359,7 +361,7 @@ SIGNOFF_ARGS ?=
 signoff: $(FINAL)/$(DESIGN).gds
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks DESIGN=$(DESIGN) || status=1; \
 	exit $$status
 
 clean:

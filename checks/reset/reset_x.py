@@ -1,6 +1,5 @@
 #!/usr/bin/env python3
 import argparse
-import json
 import re
 import sys
 import time
@@ -10,11 +9,10 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scan"))
 
-from gate_models import (MACRO_MODELS, ROOT, CheckError, run_logged, tool, write_cell_library,
-                         write_netlist)
+from gate_models import (MACRO_MODELS, ROOT, CheckError, default_design, read_design, run_logged,
+                         tool, write_cell_library, write_netlist)
 from netlist import Netlist
 
-TOP = "annaba_fls"
 BENCH = Path(__file__).resolve().parent / "reset_x_tb.sv"
 SUMMARY = re.compile(r"reset cycles (\d+), idle cycles (\d+), samples (\d+), "
                      r"samples with an unknown control output (\d+)$")
@@ -29,8 +27,7 @@ ICARUS_REWRITES = {
 PROVEN = re.compile(r"Of those cells (\d+) are proven and 0 are unproven")
 
 
-def rtl_files():
-    design = json.loads((ROOT / "design.json").read_text())
+def rtl_files(design):
     files = [ROOT / name for name in design["files"]]
     missing = [str(path) for path in files if not path.exists()]
     if missing:
@@ -54,7 +51,7 @@ def break_rtl(files, folder):
     return copies
 
 
-def icarus_copy(files, folder):
+def icarus_copy(files, defines, folder):
     folder.mkdir(parents=True, exist_ok=True)
     sources = []
     for path in files:
@@ -69,17 +66,18 @@ def icarus_copy(files, folder):
         copy = folder / path.name
         copy.write_text(text)
         print(f"rtl: simulation copy of {path.name}, {count} times {description}")
-        prove_copy(files, path, copy, folder)
+        prove_copy(files, defines, path, copy, folder)
         sources.append(copy)
     return sources
 
 
-def prove_copy(files, original, copy, folder):
+def prove_copy(files, defines, original, copy, folder):
     module = original.stem
     others = [path for path in files if path != original] + MACRO_MODELS
+    common = " ".join([*defines, *(str(path) for path in others)])
     lines = []
     for name, source in (("gold", original), ("gate", copy)):
-        lines += [f"read_slang {' '.join(str(path) for path in [*others, source])} --top {module}",
+        lines += [f"read_slang {common} {source} --top {module}",
                   "proc", "flatten", "async2sync", "opt -fast",
                   f"rename {module} {name}", f"design -stash {name}"]
     lines += ["design -copy-from gold -as gold gold", "design -copy-from gate -as gate gate",
@@ -97,10 +95,10 @@ def prove_copy(files, original, copy, folder):
           f"{proven.group(1)} equivalence points, {time.time() - started:.0f} s")
 
 
-def simulate(name, sources, work, args):
+def simulate(name, sources, defines, work, args):
     compiled = work / f"{name}.vvp"
     started = time.time()
-    run_logged([tool("iverilog"), "-g2012", "-o", compiled, "-s", "reset_x_tb", BENCH, *sources],
+    run_logged([tool("iverilog"), "-g2012", *defines, "-o", compiled, "-s", "reset_x_tb", BENCH, *sources],
                work / f"{name}_compile.log", args.timeout)
     output = run_logged([tool("vvp"), "-n", compiled, f"+reset_cycles={args.reset_cycles}",
                          f"+cycles={args.cycles}", f"+period_ns={args.period_ns}"],
@@ -126,10 +124,13 @@ def simulate(name, sources, work, args):
 
 def main():
     parser = argparse.ArgumentParser(description="four-state simulation of reset with idle inputs")
+    parser.add_argument("--design", default=default_design(),
+                        help="design whose RTL, defines and top module are simulated "
+                             "(DESIGN, else annaba_fls)")
     gates = parser.add_mutually_exclusive_group()
     gates.add_argument("--netlist", type=Path, help="also simulate this gate netlist")
     gates.add_argument("--odb", type=Path, help="also simulate the netlist of this database")
-    parser.add_argument("--work", type=Path, default=Path("build/checks/reset_x"))
+    parser.add_argument("--work", type=Path, help="run folder, by default build/DESIGN/checks/reset_x")
     parser.add_argument("--cycles", type=int, default=500)
     parser.add_argument("--reset-cycles", type=int, default=8)
     parser.add_argument("--period-ns", type=float, default=1.176)
@@ -139,20 +140,26 @@ def main():
     args = parser.parse_args()
     if args.cycles < 1 or args.reset_cycles < 1:
         parser.error("--cycles and --reset-cycles must be positive")
+    if args.work is None:
+        args.work = Path(f"build/{args.design}/checks/reset_x")
 
     work = ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     results = {}
     try:
-        files = rtl_files()
+        design_path, design = read_design(args.design)
+        files = rtl_files(design)
+        defines = [f"-D{name}={value}" for name, value in design.get("defines", {}).items()]
         if args.broken:
             files = break_rtl(files, work / "broken_rtl")
             print("broken copy: m_axis_tlast has no reset")
-        sources = icarus_copy(files, work / "icarus_rtl")
+        sources = icarus_copy(files, defines, work / "icarus_rtl")
         copies = [path.name for path in sources if path not in files]
-        print(f"rtl: {len(sources) - len(copies)} files as design.json lists them, "
+        print(f"rtl: {len(sources) - len(copies)} files as {design_path.name} lists them, "
               f"simulation copies of {', '.join(copies) or 'none'} and the models in tb/macros")
-        results["rtl"] = simulate("rtl", [*sources, *MACRO_MODELS], work, args)
+        if defines:
+            print(f"rtl: defines {' '.join(defines)}")
+        results["rtl"] = simulate("rtl", [*sources, *MACRO_MODELS], defines, work, args)
 
         if args.netlist is not None or args.odb is not None:
             if args.odb is not None:
@@ -166,9 +173,9 @@ def main():
                 if not netlist_path.exists():
                     raise CheckError(f"no netlist {netlist_path}")
             simulated = work / "netlist_sim.v"
-            Netlist(netlist_path, TOP).write_simulation_copy(simulated)
+            Netlist(netlist_path, design["top"]).write_simulation_copy(simulated)
             libraries = write_cell_library(work)
-            results["gates"] = simulate("gates", [*libraries, *MACRO_MODELS, simulated], work, args)
+            results["gates"] = simulate("gates", [*libraries, *MACRO_MODELS, simulated], [], work, args)
     except CheckError as error:
         print(f"error: {error}")
         print("RESET X FAIL (the check could not run)")

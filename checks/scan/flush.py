@@ -9,11 +9,10 @@ from pathlib import Path
 sys.dont_write_bytecode = True
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
-from gate_models import (MACRO_MODELS, ROOT, CheckError, run_logged, tool, write_cell_library,
-                         write_netlist)
+from gate_models import (MACRO_MODELS, ROOT, CheckError, default_design, read_design, run_logged,
+                         tool, write_cell_library, write_netlist)
 from netlist import Netlist
 
-TOP = "annaba_fls"
 CHAINS = 8
 SCAN_FLOP = re.compile(r"^SDFHx\d+_ASAP7_75t_(R|L|SL)$")
 OTHER_FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)\w*_ASAP7_75t_")
@@ -162,10 +161,12 @@ def shown(path):
 
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation through every chain")
+    parser.add_argument("--design", default=default_design(),
+                        help="design whose netlist and top module are checked (DESIGN, else annaba_fls)")
     source = parser.add_mutually_exclusive_group()
     source.add_argument("--netlist", type=Path, help="gate netlist of the block")
     source.add_argument("--odb", type=Path, help="database to write the netlist from")
-    parser.add_argument("--work", type=Path, default=Path("build/checks/scan_flush"))
+    parser.add_argument("--work", type=Path, help="run folder, by default build/DESIGN/checks/scan_flush")
     parser.add_argument("--extra", type=int, default=128,
                         help="shift cycles beyond the longest chain (at least 64)")
     parser.add_argument("--period-ns", type=float, default=10.0)
@@ -174,7 +175,9 @@ def main():
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
     if args.netlist is None and args.odb is None:
-        args.netlist = Path("build/annaba_fls/final/annaba_fls.final.v")
+        args.netlist = Path(f"build/{args.design}/final/{args.design}.final.v")
+    if args.work is None:
+        args.work = Path(f"build/{args.design}/checks/scan_flush")
     if args.extra < 64:
         parser.error("--extra must be at least 64")
 
@@ -182,6 +185,7 @@ def main():
     work = ROOT / args.work
     work.mkdir(parents=True, exist_ok=True)
     try:
+        top = read_design(args.design)[1]["top"]
         if args.odb is not None:
             odb = ROOT / args.odb
             if not odb.exists():
@@ -193,14 +197,14 @@ def main():
             if not netlist_path.exists():
                 raise CheckError(f"no netlist {netlist_path}")
 
-        netlist = Netlist(netlist_path, TOP)
+        netlist = Netlist(netlist_path, top)
         if args.broken:
             good_chains = trace(netlist)
             broken_path = work / f"{netlist_path.stem}.broken_{args.broken}.v"
             change = break_netlist(netlist_path, broken_path, netlist, good_chains, args.broken)
             print(f"broken copy: {change}")
             netlist_path = broken_path
-            netlist = Netlist(netlist_path, TOP)
+            netlist = Netlist(netlist_path, top)
 
         print(f"netlist {shown(netlist_path)}")
         try:

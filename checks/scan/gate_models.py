@@ -1,3 +1,4 @@
+import json
 import os
 import re
 import shutil
@@ -18,6 +19,25 @@ CLOCK_TO_OUTPUT_NS = 0.05
 
 class CheckError(Exception):
     pass
+
+
+def default_design():
+    return os.environ.get("DESIGN") or "annaba_fls"
+
+
+def read_design(design):
+    # the design's settings name its design file, as the Makefile reads them
+    settings = ROOT / "flow" / "designs" / f"{design}.tcl"
+    if not settings.exists():
+        raise CheckError(f"no settings {settings} for design {design}")
+    match = re.search(r"(?m)^set design_file (\S+)$", settings.read_text())
+    if match is None:
+        raise CheckError(f"{settings} sets no design_file")
+    path = ROOT / match.group(1)
+    try:
+        return path, json.loads(path.read_text())
+    except (OSError, ValueError) as error:
+        raise CheckError(f"design file {path} cannot be read ({error})")
 
 
 def stdcell_folder():
