@@ -8,6 +8,11 @@ signal pins on M4 (west and east edges) and M5 (south edge), and its supply
 pins on M9. ``make views`` writes them into ``build/annaba_fls/views`` and
 checks them.
 
+The four-lane derivative ``annaba_fls4`` is handed over with the same set of
+views, built by ``make views DESIGN=annaba_fls4`` from
+``annaba_fls4.final.odb`` into ``build/annaba_fls4/views``. Its block is
+237.696 x 170.37 um, with the same pins, layers and camera bus rule.
+
 ============================ ============================================== ==========================================
 File                         Content                                        Written by
 ============================ ============================================== ==========================================
@@ -22,6 +27,22 @@ File                         Content                                        Writ
 
 The synthesized netlist stays in ``build/annaba_fls/synth`` and the GDS in
 ``build/annaba_fls/final``, where the flow writes them.
+
+Design and cell names
+---------------------
+
+The view files, the Liberty libraries and the work files are named after the
+design (``annaba_fls4.lef``, library ``annaba_fls4_ss`` in
+``annaba_fls4_ss.lib``). The cell inside every view is the top module,
+``annaba_fls``, for both designs: the LEF macro, the netlist module, the cell
+of both timing models, the SPEF design and the ``current_design`` of the SDC
+files. Both designs build that one top from the same RTL, and the database
+block, and with it every view, takes its name. The ports are the same, so a
+top-level netlist instantiates either design without a change, and it loads
+exactly one design's views. A cell of its own for the derivative would need
+its synthesized top renamed, and the testbench, the scan and reset checks and
+the design file, which all instantiate or name ``annaba_fls``, would then need
+a copy for each design.
 
 Netlist
 -------
@@ -49,9 +70,11 @@ obstruction of the stock abstract into strips between the windows below.
 ======================= ======================================================
 Item                    Value
 ======================= ======================================================
-Camera bus track n      x = 0.016 + 0.192 n um, n = 0 to 1222
+Camera bus track n      x = 0.016 + 0.192 n um, n = 0 to 1222 (1237 for
+                        ``annaba_fls4``)
 Window                  the track centre +/- 0.048 um
 M7 obstruction strips   0.064 + 0.192 n to 0.160 + 0.192 n um, 1223 strips
+                        (1238 for ``annaba_fls4``)
 Strip rule width        ``DESIGNRULEWIDTH 0.032``
 ======================= ======================================================
 
@@ -70,7 +93,7 @@ that rule width untrue.
 
 The last 0.032 um of the block also stays open, as the window of the next
 track, which lies 0.016 um past the east edge. The die width is 1223 track
-triples, so the windows stay on the top's M7 grid
+triples (1238 for ``annaba_fls4``), so the windows stay on the top's M7 grid
 when the block is placed R0 or MX with its x origin on a multiple of 0.192 um.
 Placed MY or R180, the x origin must lie 0.032 um past such a multiple.
 
@@ -150,7 +173,7 @@ supply pins                      ``VDD`` and ``VSS`` are POWER and GROUND, on M9
 camera bus                       no M7 shape within a window, at least one M7 strip
 strip rule width                 ``DESIGNRULEWIDTH 0.032`` on the M7 obstruction
 rest of M7                       obstructed over the block's height outside the windows
-model names                      ``annaba_fls_ss`` and ``annaba_fls_ff``
+model names                      the design's name with ``_ss`` and ``_ff``
 model arcs                       setup and hold at ``s_axis_tdata[0]`` and clk to
                                  ``m_axis_tdata[0]`` present in both, and different
 corners                          clk to ``m_axis_tdata[0]`` at FF under 0.8 of SS
@@ -170,3 +193,11 @@ database of the flow named there is first brought up to date by make, like
 any other prerequisite. On a database without routing,
 ``VIEWS_PARASITICS=placement`` replaces extraction by placement estimates.
 Such views are trial views only, since their parasitics are not extracted.
+The placed database still holds the nets that the fanout trees of placement
+name like their buffers, which the final stage renames, and the timing model
+session stops on them as partly annotated. Trial views are therefore taken
+from a copy of the placed database with those nets renamed as in
+``flow/final.tcl``.
+
+``DESIGN`` selects the design for every target here, as for the flow, and
+each design's files stay in its own build folder.

@@ -1,4 +1,4 @@
-set design annaba_fls
+source flow/design.tcl
 set broken [expr {[lindex $argv 0] eq "--broken"}]
 set views [lindex $argv $broken]
 if {$views eq "" || [llength $argv] != $broken + 1} {

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
-set design annaba_fls
+source flow/design.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {

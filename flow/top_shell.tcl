@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
-set design annaba_fls
+source flow/design.tcl
 
 proc setting {name default} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
@@ -124,9 +124,9 @@ if {[catch {
 
 set db [ord::get_db]
 set tech [$db getTech]
-set master [$db findMaster $design]
+set master [$db findMaster $top]
 if {$master eq "NULL" || ![$master isBlock]} {
-  stop "$abstract has no block $design"
+  stop "$abstract has no block $top"
 }
 set chip [odb::dbChip_create $db $tech]
 set block [odb::dbBlock_create $chip ${design}_shell]
@@ -166,11 +166,11 @@ set block_y $margin
 if {$fault eq "offgrid"} {
   incr block_x [$m7 getPitchX]
 }
-set macro [odb::dbInst_create $block $master u_$design]
+set macro [odb::dbInst_create $block $master u_$top]
 $macro setOrient R0
 $macro setLocation $block_x $block_y
 $macro setPlacementStatus FIRM
-puts "block $design at ([um $block_x], [um $block_y]) um, R0,\
+puts "block $top at ([um $block_x], [um $block_y]) um, R0,\
   [expr {$block_x % $triple}] nm past a track triple of the top"
 
 # top blockages

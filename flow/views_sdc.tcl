@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
-set design annaba_fls
+source flow/design.tcl
 set source_db [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "$build/final/$design.final.odb"}]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 set mode $::env(VIEWS_MODE)

@@ -1,6 +1,6 @@
 set platform $::env(FLOW_HOME)/platforms/asap7
 set build $::env(BUILD_DIR)
-set design annaba_fls
+source flow/design.tcl
 set source_db [expr {[info exists ::env(VIEWS_ODB)] ? $::env(VIEWS_ODB) : "$build/final/$design.final.odb"}]
 set views [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "$build/views"}]
 set work ${views}_work
@@ -102,4 +102,4 @@ if {[llength $loaded_unannotated] || [llength $partial]} {
 }
 
 read_sdc $model_sdc
-write_timing_model -library_name ${design}_$corner -cell_name $design $views/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner -cell_name $top $views/${design}_$corner.lib

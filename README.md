@@ -248,3 +248,7 @@ database and the SPEF of the views, one session for each of SS, TT and FF,
 into `build/annaba_fls/reports/port_report.txt`. `make port-report-selftest`
 shows that it stops on a missing SPEF and on a func SDC without the input
 stream's budget.
+
+Each of these targets, the own checks included, takes `DESIGN=annaba_fls4`
+for the four-lane derivative, whose files go into `build/annaba_fls4/` and
+whose views are named `annaba_fls4.*` around the same cell `annaba_fls`.
