@@ -158,7 +158,7 @@ $(FINAL)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # The SRAM abstracts have no layout, so the stream-out leaves them as empty cells.
 $(FINAL)/$(DESIGN).gds: $(FINAL)/$(DESIGN).final.odb $(FINAL)/klayout.lyt
-	GDS_ALLOW_EMPTY='fake.*' $(call TIMED,gds) klayout -zz -rd design_name=$(DESIGN) \
+	GDS_ALLOW_EMPTY='fake.*' $(call TIMED,gds) klayout -zz -rd design_name=$(TOP) \
 	  -rd in_def=$(FINAL)/$(DESIGN).final.def \
 	  -rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  -rd seal_file="" -rd out_file=$@ -rd tech_file=$(FINAL)/klayout.lyt -rd layer_map="" \
