@@ -79,6 +79,61 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets
 
+# registers on branch nets
+# The builder can leave a register on a branch net among the leaf buffers that the
+# net drives. Its clock pin then ends a long trunk wire one stage early, and in
+# fls4-signoff-01 two such pins read 78.7 ps of clock slew at TT. Each moves to the
+# leaf net of the nearest buffer on the same branch, the depth of its neighbours,
+# before the macros' clock pins are chosen from their registers' arrivals.
+proc registers_off_branches {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set registers {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[$iterm isOutputSignal]} {
+        continue
+      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+        lappend registers $iterm
+      } elseif {[string match BUF* $master] && [string match clkbuf_leaf* [$inst getName]]} {
+        lappend buffers $inst
+      }
+    }
+    if {[llength $registers] == 0 || [llength $buffers] == 0} {
+      continue
+    }
+    foreach iterm [lsort -command {apply {{a b} {
+      string compare [[$a getInst] getName] [[$b getInst] getName]
+    }}} $registers] {
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      foreach buffer $buffers {
+        lassign [$buffer getLocation] bx by
+        set distance [expr {abs($bx - $x) + abs($by - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $buffer
+          set best $distance
+        }
+      }
+      set leaf [[$nearest findITerm Y] getNet]
+      $iterm disconnect
+      $iterm connect $leaf
+      puts [format "register off branch %s: %s to %s, %.1f um from its buffer" [$net getName] \
+        [[$iterm getInst] getName] [$leaf getName] [expr {$best / 1000.0}]]
+      incr moved
+    }
+  }
+  puts "registers moved off branch nets: $moved"
+}
+
+registers_off_branches
+
 # port budgets after the tree
 # The SDC is read again with the tree built, so that at_mean_arrival counts the port
 # budgets from the registers' mean clock arrival at each corner.
@@ -151,60 +206,6 @@ foreach iterm $macro_clocks {
 }
 close $report
 puts [exec cat $reports/cts_macro_clocks.txt]
-
-# registers on branch nets
-# The builder can leave a register on a branch net among the leaf buffers that the
-# net drives. Its clock pin then ends a long trunk wire one stage early, and in
-# fls4-route-01 two such pins read 78.7 ps of clock slew at TT. Each moves to the
-# leaf net of the nearest buffer on the same branch, the depth of its neighbours.
-proc registers_off_branches {} {
-  set block [ord::get_db_block]
-  set moved 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set registers {}
-    set buffers {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal]} {
-        continue
-      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend registers $iterm
-      } elseif {[string match BUF* $master] && [string match clkbuf_leaf* [$inst getName]]} {
-        lappend buffers $inst
-      }
-    }
-    if {[llength $registers] == 0 || [llength $buffers] == 0} {
-      continue
-    }
-    foreach iterm [lsort -command {apply {{a b} {
-      string compare [[$a getInst] getName] [[$b getInst] getName]
-    }}} $registers] {
-      lassign [$iterm getAvgXY] found x y
-      set nearest ""
-      foreach buffer $buffers {
-        lassign [$buffer getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-          set nearest $buffer
-          set best $distance
-        }
-      }
-      set leaf [[$nearest findITerm Y] getNet]
-      $iterm disconnect
-      $iterm connect $leaf
-      puts [format "register off branch %s: %s to %s, %.1f um from its buffer" [$net getName] \
-        [[$iterm getInst] getName] [$leaf getName] [expr {$best / 1000.0}]]
-      incr moved
-    }
-  }
-  puts "registers moved off branch nets: $moved"
-}
-
-registers_off_branches
 
 source flow/restitch.tcl
 
