@@ -334,7 +334,9 @@ plan was reviewed in the same way, and the findings below were fixed in it.
        session of the same checkout. The two designs never overlap in
        detailed routing or the ECO stage.
      - each design's ``make signoff`` from a clean checkout, recorded with
-       the sessions and stages that it spanned (open)
+       the sessions and stages that it spanned (``fls4-signoff-01`` ran in
+       one session and failed only the register clock slew of two pins; the
+       three-lane design with the present flow is not built yet)
    * - R18
      - The slice stage looked up the spill registers, which four lanes do not
        build, and its column rule would give 8 columns to position slices of

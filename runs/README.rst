@@ -320,6 +320,9 @@ fls4-synth-01   e94981d  synthesis   n/a       n/a         n/a        n/a      n
 fls4-place-01   e94981d  placement   +47.9     0           -15.6      0        n/a   22,353       76,044
 fls4-cts-01     e94981d  clock tree  +1.3      0           +9.9       not run  n/a   23,590       84,702
 fls4-groute-01  e94981d  gl. route   +12.4     0           -1.3       0        n/a   23,749       86,080
+fls4-route-01   e94981d  det. route  +19.0     0           -4.0       0        0     not recorded not recorded
+fls4-eco-01     e94981d  ECO         +18.4     0           +5.0       n/a      0     not recorded 86,326
+fls4-signoff-01 e94981d  sign-off    +18.4     0           +5.0       n/a      0     23,615       80,966
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -346,3 +349,11 @@ fls4-groute-01  e94981d  gl. route   +12.4     0           -1.3       0        n
 ``NUM_CORES=4``, beside the four-lane design's global stage at 8 threads,
 took 52 minutes 40 seconds and ended ``4 passed, 0 failed``. It now holds
 both designs' function checks and ``--early`` runs.
+
+- ``fls4-route-01``, ``fls4-eco-01`` and ``fls4-signoff-01``: the same
+  clone (``fls4_02.rst``). The detailed route took 4,008 s at 33.3 GB, both
+  ECO rounds routed clean at their first attempt with no DRT-1231, and the
+  sign-off run failed only on the register clock slew of two clock pins
+  (78.7 ps at TT), which a branch net of the tree drives directly. The route's
+  timing is the ECO stage's extraction before round 1, and the cell count of
+  fls4-eco-01 is the detailed router's count in round 2.

@@ -39,44 +39,49 @@ stops (commit b6db8bf). A three-lane build with the present flow has not
 been signed off, so the signed-off three-lane block is built from release
 1.0.1's commit.
 
-**Status of `annaba_fls4`: not signed off.** Its twelve bench runs, mutants
-and coverage pass at four lanes. A clean clone of commit b6db8bf has built
-it through the global route at 8 threads (`fls4-groute-01`: no overflow,
-+12.4 ps setup at SS), and its detailed route, ECO and sign-off run are
-still to come.
+**Status of `annaba_fls4`: not signed off.** `fls4-signoff-01` is `make
+signoff DESIGN=annaba_fls4` in a clean clone of commit b6db8bf, built from an
+empty build folder at 8 threads (`fls4-place-01` to `fls4-eco-01`, the GDS
+streamed with commit c39fc3c). It fails only the register clock slew: two
+clock pins read 78.7 ps at TT against 60 ps, because the tree builder left
+their registers on a branch net among its leaf buffers. Every other check
+passes, setup (+18.4 ps at SS), hold, port skew, slew and capacitance in both
+modes at every corner among them (`runs/fls4_02.rst`). Since commit 805f927
+the clock tree stage moves such registers to a leaf, and the four-lane build
+has not been run again from the clock tree.
 
 ## Targets and measured results
 
 Figures are from the runs named; `runs/README.rst` has the table of runs and
 the commit of each. Three-lane figures are from `signoff-08` (RTL e94981d,
 flow of commit 959c5da), four-lane figures from `fls4-synth-01` to
-`fls4-groute-01` (flow of commit b6db8bf) and from the four-lane function
-checks of `make ci` (commit 2c4a727).
+`fls4-signoff-01` (RTL e94981d, flow of commit b6db8bf, GDS of c39fc3c),
+which is not signed off.
 
 | Target | Limit | `annaba_fls`, three lanes | Run | `annaba_fls4`, four lanes | Run |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +8.2 ps (+319.0 ps at TT, +385.5 ps at FF) | signoff-08 | +12.4 ps at global route, not signed off | fls4-groute-01 |
-| Setup, `shift` | 10 ns | met (+3.55 ns at SS) | signoff-08 | not signed off | |
-| Hold, SS, TT and FF | slack 0 | +11.5 ps at SS, +9.5 ps at TT, +5.0 ps at FF, the same in both modes | signoff-08 | -1.3 ps at global route, before the detailed route's repair | fls4-groute-01 |
-| Port register skew, `func` | 5% of the period (58.8 ps) | 42.4 ps at SS, 35.4 ps at TT, 30.9 ps at FF | signoff-08 | not signed off | |
-| Clock slew at TT | 60 ps | 44.6 ps, 0 of 15,229 register clock pins over | signoff-08 | not signed off | |
-| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-08 | not signed off | |
-| DRC | no rule beyond a stock block's | the sign-off command's deck: 0 markers beyond stock in the 82 of 408 windows that it reads, 45,621 markers in 15 stock rules; the other 326 windows not checked | signoff-08 | not signed off | |
-| LVS, routing | clean | clean | signoff-08 | not signed off | |
-| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-08 | not signed off | |
-| Static IR drop | 3% per rail | 0.959% (VDD), 0.901% (VSS) | signoff-08 | not signed off | |
-| Power, TT, workload | estimate | 76.2 mW | signoff-08 | not signed off | |
-| Solve, full window | 28,000 cycles at four lanes (37,333 at three) | 32,604 | signoff-08, model-02 | 24,927 | make ci |
-| Marginalization | 12,000 cycles at four lanes (16,000 at three) | 14,554 | signoff-08, model-02 | 11,000 | make ci |
-| Placed cells | about 52,000 | 76,188 (66,776 synthesized) | signoff-08, synth-05 | 76,044 placed with 5,351 taps (72,218 synthesized) | fls4-place-01, fls4-synth-01 |
+| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +8.2 ps (+319.0 ps at TT, +385.5 ps at FF) | signoff-08 | +18.4 ps (+295.3 ps at TT, +356.6 ps at FF) | fls4-signoff-01 |
+| Setup, `shift` | 10 ns | met (+3.55 ns at SS) | signoff-08 | met (+3.26 ns at SS) | fls4-signoff-01 |
+| Hold, SS, TT and FF | slack 0 | +11.5 ps at SS, +9.5 ps at TT, +5.0 ps at FF, the same in both modes | signoff-08 | +10.6 ps at SS, +8.7 ps at TT, +5.0 ps at FF, the same in both modes | fls4-signoff-01 |
+| Port register skew, `func` | 5% of the period (58.8 ps) | 42.4 ps at SS, 35.4 ps at TT, 30.9 ps at FF | signoff-08 | 42.9 ps at SS, 33.1 ps at TT, 28.9 ps at FF | fls4-signoff-01 |
+| Clock slew at TT | 60 ps | 44.6 ps, 0 of 15,229 register clock pins over | signoff-08 | **78.7 ps, 2 of 15,405 register clock pins over (open)** | fls4-signoff-01 |
+| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-08 | met at SS, TT and FF | fls4-signoff-01 |
+| DRC | no rule beyond a stock block's | the sign-off command's deck: 0 markers beyond stock in the 82 of 408 windows that it reads, 45,621 markers in 15 stock rules; the other 326 windows not checked | signoff-08 | the sign-off command's deck: 0 markers beyond stock in the 87 of 432 windows that it reads, 46,943 markers in 15 stock rules; the other 345 windows not checked | fls4-signoff-01 |
+| LVS, routing | clean | clean | signoff-08 | clean | fls4-signoff-01 |
+| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-08 | passed | fls4-signoff-01 |
+| Static IR drop | 3% per rail | 0.959% (VDD), 0.901% (VSS) | signoff-08 | 0.889% (VDD), 0.940% (VSS) | fls4-signoff-01 |
+| Power, TT, workload | estimate | 76.2 mW | signoff-08 | 78.0 mW | fls4-signoff-01 |
+| Solve, full window | 28,000 cycles at four lanes (37,333 at three) | 32,604 | signoff-08, model-02 | 24,927 | fls4-signoff-01 |
+| Marginalization | 12,000 cycles at four lanes (16,000 at three) | 14,554 | signoff-08, model-02 | 11,000 | fls4-signoff-01 |
+| Placed cells | about 52,000 | 76,188 (66,776 synthesized) | signoff-08, synth-05 | 80,966 (72,218 synthesized) | fls4-signoff-01, fls4-synth-01 |
 | Starting utilization | 52% | 52.0% (synth-03), 51.81% with the present synthesis | synth-03, synth-05 | 52.00% | fls4-synth-01 |
 | Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-08 | die 237.696 x 170.370 um, core 235.494 x 168.210 um (1.4000) | fls4-synth-01 |
 | Global route overflow | 0 before detailed routing | 0 | groute-16 | 0 | fls4-groute-01 |
 | Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-08 | 8 chains of 1,925 or 1,926 flops (15,405) | fls4-place-01 |
 | Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-08 | 7,876 sited, not routed yet | fls4-place-01 |
 | SLVT share | at most 25% | 124 cells, 0.16% | signoff-08 | 131 cells, 0.16%, at global route | fls4-groute-01 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-08 | 93.3% and 95.0% | make ci |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-08 | 99.1% lines, 98.3% branches | make ci |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-08 | 93.3% and 95.0% | fls4-signoff-01 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-08 | 99.1% lines, 98.3% branches | fls4-signoff-01 |
 
 ## Release 1.0.1
 
@@ -154,7 +159,8 @@ Closed:
   from their registers (`runs/eco_05.rst`); its DRT-1231 stops came from
   wires that ended on a router region's edge on a pin whose access points
   lay across it, and such nets are now routed again before each detailed
-  route (commit b6db8bf, not yet run in a full ECO round),
+  route (commit b6db8bf; both rounds of `fls4-eco-01` routed clean at
+  their first attempt),
 - sign-off: SIGNOFF PASS in `signoff-08`, `make signoff` from a clean
   checkout, with setup, hold, clock slew, port skew, slew and capacitance
   met in `func` and `shift` at SS, TT and FF; `signoff run --release` on its
@@ -177,10 +183,15 @@ Closed:
   figures in `doc/integration.rst` are those of `signoff-08`.
 
 Open (the misses with a figure are rows of `signoff/pending`):
-- the four-lane design's detailed route, ECO, sign-off run, own checks,
-  views and integration notes, and release 1.1,
-- a three-lane build with the present flow (tie cells removed, the ECO's
-  DRT-1231 step) and its `make signoff`,
+- the four-lane design's register clock slew: `fls4-signoff-01` read
+  78.7 ps at TT on two clock pins that a branch net of the tree drives
+  (`signoff/pending`); the clock tree stage of commit 805f927 moves such
+  registers to a leaf, and the four-lane build has not been run again from
+  the clock tree,
+- the four-lane design's views, integration notes and release run, and
+  release 1.1,
+- a three-lane build with the present flow (tie cells removed, registers
+  moved off branch nets, the ECO's DRT-1231 step) and its `make signoff`,
 - DRC beyond the sign-off command's sample: its deck reads 82 of the die's
   408 windows of 10 um, and the other 326 are not checked by any check of
   the project. DRC is the command's check, so the project keeps none of its
