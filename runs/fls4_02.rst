@@ -91,3 +91,21 @@ hold after its repair. The four-lane build has not been run again from the
 clock tree, so the miss stays in ``signoff/pending``.
 
 The routed picture is ``fls4_routed.png``.
+
+Own checks
+----------
+
+``make signoff`` then ran the own checks on the final database and netlist
+of ``fls4-signoff-01``. Those read before this record was written:
+
+- Scan flush: SCAN FLUSH PASS through the eight chains (15,405 flops, 1,925
+  or 1,926 a chain), and both broken copies (scan enable, scan input) fail.
+- Reset four-state simulation: RESET X PASS at four lanes, and the broken
+  copy fails.
+- Layout check: LAYOUT CHECK PASS, every item. The utilization is 60.01%,
+  the SLVT share 131 of 80,966 cells (0.16%), all 7,876 slice registers sit
+  at their sites (0 um), four lanes of 457 sited registers each, and every
+  macro clock lies at or before its earliest write-side register and at most
+  188 ps before its latest read data register at SS and FF.
+- The layout check's self-test, the view check and its self-test, and the
+  abstract check at the top were still running and are not read here.

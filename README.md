@@ -78,8 +78,8 @@ which is not signed off.
 | Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-08 | die 237.696 x 170.370 um, core 235.494 x 168.210 um (1.4000) | fls4-synth-01 |
 | Global route overflow | 0 before detailed routing | 0 | groute-16 | 0 | fls4-groute-01 |
 | Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-08 | 8 chains of 1,925 or 1,926 flops (15,405) | fls4-place-01 |
-| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-08 | 7,876 sited, not routed yet | fls4-place-01 |
-| SLVT share | at most 25% | 124 cells, 0.16% | signoff-08 | 131 cells, 0.16%, at global route | fls4-groute-01 |
+| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-08 | all 7,876 within (0 um), layout check item 4 | fls4-signoff-01 |
+| SLVT share | at most 25% | 124 cells, 0.16% | signoff-08 | 131 cells, 0.16% | fls4-signoff-01 |
 | Mutants | 85% and 70% | 93.3% and 90.0% | signoff-08 | 93.3% and 95.0% | fls4-signoff-01 |
 | Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-08 | 99.1% lines, 98.3% branches | fls4-signoff-01 |
 
@@ -178,7 +178,10 @@ Closed:
   `signoff-08`'s database the scan flush, the reset simulation, the layout
   check (every item, the macro clocks included), the view check and the
   abstract check at the top pass, and each fails on its broken input
-  (`runs/signoff_08.rst`),
+  (`runs/signoff_08.rst`); every one of them takes `DESIGN`, and on
+  `fls4-signoff-01`'s database the scan flush, the reset simulation and the
+  layout check pass, with the broken inputs of the first two failing
+  (`runs/fls4_02.rst`; the rest had not ended when it was written),
 - the port report of the integration notes (`make port-report`), whose
   figures in `doc/integration.rst` are those of `signoff-08`.
 
