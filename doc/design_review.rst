@@ -326,17 +326,18 @@ plan was reviewed in the same way, and the findings below were fixed in it.
        build against the three-lane cases fails on its counts.
    * - R17
      - A full build takes about five hours and up to 34 GB at eight threads,
-       so two designs in a row exceed one session, and side by side about
-       66 GB exceed the machine's 47 GB.
+       so two designs in a row take ten to twelve hours, and side by side
+       about 66 GB exceed the machine's 47 GB.
      - high
      - Each design has its own build folder and ``make signoff
        DESIGN=NAME``, and a build resumes from its saved stages in a later
-       session of the same checkout. The two designs never overlap in
-       detailed routing or the ECO stage.
+       run of the same checkout. The two designs never overlap in detailed
+       routing or the ECO stage.
      - each design's ``make signoff`` from a clean checkout, recorded with
-       the sessions and stages that it spanned (``fls4-signoff-01`` ran in
-       one session and failed only the register clock slew of two pins; the
-       three-lane design with the present flow is not built yet)
+       the stages that it spanned (``fls4-signoff-01`` ran from an empty
+       build folder to sign-off without a break and failed only the register
+       clock slew of two pins; the three-lane design with the present flow
+       is not built yet)
    * - R18
      - The slice stage looked up the spill registers, which four lanes do not
        build, and its column rule would give 8 columns to position slices of
