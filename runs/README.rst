@@ -89,6 +89,7 @@ eco-13       e94981d  ECO         +8.2      0           +5.0       n/a      0   
 signoff-08   e94981d  sign-off    +8.2      0           +5.0       n/a      0     23,018       76,188
 place-13     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
 cts-15       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
+place-14     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,126
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -323,6 +324,8 @@ fls4-groute-01  e94981d  gl. route   +12.4     0           -1.3       0        n
 fls4-route-01   e94981d  det. route  +19.0     0           -4.0       0        0     not recorded not recorded
 fls4-eco-01     e94981d  ECO         +18.4     0           +5.0       n/a      0     not recorded 86,326
 fls4-signoff-01 e94981d  sign-off    +18.4     0           +5.0       n/a      0     23,615       80,966
+fls4-cts-02     e94981d  clock tree  +1.3      0           +9.9       not run  n/a   23,591       84,716
+fls4-groute-02  e94981d  gl. route   +11.5     0           -12.4      0        n/a   23,763       86,247
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -357,3 +360,15 @@ both designs' function checks and ``--early`` runs.
   (78.7 ps at TT), which a branch net of the tree drives directly. The route's
   timing is the ECO stage's extraction before round 1, and the cell count of
   fls4-eco-01 is the detailed router's count in round 2.
+
+- ``fls4-cts-02`` and ``fls4-groute-02``: the same clone moved to commit
+  5a06820, whose clock tree stage moves registers off branch nets (4 at four
+  lanes), built again from the clock tree. The global route ended with no
+  overflow and 117 SLVT cells (0.15%). Its detailed route had not started
+  when this record was written.
+
+- ``place-14``: a clean clone of commit 5a06820, the three-lane design from
+  an empty build folder at 4 threads up to placement. The scan stitch now
+  removes 16 cells (the eight buffers in front of the scan outputs and the
+  eight tie cells that fed them), and the placement meets +49.4 ps at SS as
+  ``place-12`` did.
