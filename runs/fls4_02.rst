@@ -87,8 +87,9 @@ database. Since commit 805f927 the clock tree stage moves every register on
 a branch net to the leaf net of the nearest buffer on that branch. On the
 placed databases it moves 4 registers at four lanes (these two among them)
 and 2 at three, and the four-lane tree keeps +1.3 ps of setup and +9.9 ps of
-hold after its repair. The four-lane build has not been run again from the
-clock tree, so the miss stays in ``signoff/pending``.
+hold after its repair. The four-lane build has been run again from the
+clock tree only up to the global route (``fls4-groute-02``), so the miss
+stays in ``signoff/pending``.
 
 The routed picture is ``fls4_routed.png``.
 

@@ -48,7 +48,8 @@ their registers on a branch net among its leaf buffers. Every other check
 passes, setup (+18.4 ps at SS), hold, port skew, slew and capacitance in both
 modes at every corner among them (`runs/fls4_02.rst`). Since commit 805f927
 the clock tree stage moves such registers to a leaf, and the four-lane build
-has not been run again from the clock tree.
+has been run again from the clock tree only up to the global route
+(`fls4-groute-02`: no overflow, +11.5 ps at SS).
 
 ## Targets and measured results
 
@@ -189,8 +190,8 @@ Open (the misses with a figure are rows of `signoff/pending`):
 - the four-lane design's register clock slew: `fls4-signoff-01` read
   78.7 ps at TT on two clock pins that a branch net of the tree drives
   (`signoff/pending`); the clock tree stage of commit 805f927 moves such
-  registers to a leaf, and the four-lane build has not been run again from
-  the clock tree,
+  registers to a leaf, and the four-lane build has been run again from the
+  clock tree only up to the global route (`fls4-groute-02`),
 - the four-lane design's views, integration notes and release run, and
   release 1.1,
 - a three-lane build with the present flow (tie cells removed, registers
