@@ -108,5 +108,6 @@ of ``fls4-signoff-01``. Those read before this record was written:
   at their sites (0 um), four lanes of 457 sited registers each, and every
   macro clock lies at or before its earliest write-side register and at most
   188 ps before its latest read data register at SS and FF.
-- The layout check's self-test, the view check and its self-test, and the
-  abstract check at the top were still running and are not read here.
+- The layout check's self-test: every planted fault failed its own item.
+- The view check and its self-test and the abstract check at the top were
+  still running and are not read here.

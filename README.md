@@ -181,8 +181,9 @@ Closed:
   abstract check at the top pass, and each fails on its broken input
   (`runs/signoff_08.rst`); every one of them takes `DESIGN`, and on
   `fls4-signoff-01`'s database the scan flush, the reset simulation and the
-  layout check pass, with the broken inputs of the first two failing
-  (`runs/fls4_02.rst`; the rest had not ended when it was written),
+  layout check pass, and each fails on its broken input
+  (`runs/fls4_02.rst`; the view check and the abstract check had not ended
+  when it was written),
 - the port report of the integration notes (`make port-report`), whose
   figures in `doc/integration.rst` are those of `signoff-08`.
 
