@@ -97,7 +97,7 @@ Own checks
 ----------
 
 ``make signoff`` then ran the own checks on the final database and netlist
-of ``fls4-signoff-01``. Those read before this record was written:
+of ``fls4-signoff-01``, and every one passed:
 
 - Scan flush: SCAN FLUSH PASS through the eight chains (15,405 flops, 1,925
   or 1,926 a chain), and both broken copies (scan enable, scan input) fail.
@@ -109,5 +109,12 @@ of ``fls4-signoff-01``. Those read before this record was written:
   macro clock lies at or before its earliest write-side register and at most
   188 ps before its latest read data register at SS and FF.
 - The layout check's self-test: every planted fault failed its own item.
-- The view check and its self-test and the abstract check at the top were
-  still running and are not read here.
+- Views from the final database: VIEWS CHECK PASS, and its self-test fails
+  on every bad input.
+- Abstract check at the top: TOP SHELL PASS, 1,238 of 1,238 camera bus nets
+  routed on their M7 tracks with no shape over an obstruction of the block,
+  and both planted faults (block off the track grid, a reserved track
+  closed) fail it.
+
+``make signoff`` ended with exit status 2, from the sign-off command's
+verdict alone.

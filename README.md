@@ -180,10 +180,8 @@ Closed:
   check (every item, the macro clocks included), the view check and the
   abstract check at the top pass, and each fails on its broken input
   (`runs/signoff_08.rst`); every one of them takes `DESIGN`, and on
-  `fls4-signoff-01`'s database the scan flush, the reset simulation and the
-  layout check pass, and each fails on its broken input
-  (`runs/fls4_02.rst`; the view check and the abstract check had not ended
-  when it was written),
+  `fls4-signoff-01`'s database every one of them passes and fails on its
+  broken input (`runs/fls4_02.rst`),
 - the port report of the integration notes (`make port-report`), whose
   figures in `doc/integration.rst` are those of `signoff-08`.
 
