@@ -90,6 +90,8 @@ signoff-08   e94981d  sign-off    +8.2      0           +5.0       n/a      0   
 place-13     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
 cts-15       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
 place-14     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,126
+cts-16       e94981d  clock tree  +0.2      0           +6.8       not run  n/a   22,980       79,754
+groute-17    e94981d  gl. route   +5.9      0           -7.1       0        n/a   23,163       81,360
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -372,3 +374,13 @@ both designs' function checks and ``--early`` runs.
   removes 16 cells (the eight buffers in front of the scan outputs and the
   eight tie cells that fed them), and the placement meets +49.4 ps at SS as
   ``place-12`` did.
+
+- ``cts-16`` and ``groute-17``: the same clone moved to commit bb53573 (no
+  change to a stage's input since 5a06820), continued at 8 threads with
+  ``make groute``. The clock tree stage moved two registers off branch nets,
+  ``u_bank_p1/rd_data[116]`` (2.7 um from its new leaf buffer) and
+  ``u_sequencer/u_issue/result_stage[28]`` (16.9 um). The global route ended
+  with no overflow, 26.81% of the resources used and 147 SLVT cells (0.20%);
+  ``groute-16`` had +12.6 ps of setup and -13.7 ps of hold before the
+  detailed route's repair, this run +5.9 ps and -7.1 ps, with the worst
+  endpoint in the lanes' add stage.
