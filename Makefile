@@ -358,10 +358,15 @@ own-checks: scan-flush scan-flush-broken reset-x reset-x-broken check-layout che
 # SIGNOFF_ARGS=--release applies the release bars.
 SIGNOFF_ARGS ?=
 
+# The own checks need only the final database and run beside the sign-off
+# command, with their output kept in a log and printed after the verdict.
 signoff: $(FINAL)/$(DESIGN).gds
+	mkdir -p $(BUILD)/logs
 	status=0; \
+	$(MAKE) -k own-checks DESIGN=$(DESIGN) > $(BUILD)/logs/own_checks.log 2>&1 & checks=$$!; \
 	signoff run signoff/$(DESIGN).toml -j $(NUM_CORES) $(SIGNOFF_ARGS) --out $(BUILD)/signoff/full || status=1; \
-	$(MAKE) -k own-checks DESIGN=$(DESIGN) || status=1; \
+	wait $$checks || status=1; \
+	cat $(BUILD)/logs/own_checks.log; \
 	exit $$status
 
 clean:

@@ -252,8 +252,9 @@ stages take up to 34 GB each at 8 threads and must not run side by side.
 Outside CI, `make final` builds the level stage by stage into
 `build/annaba_fls/` up to the final database and GDS, `make views` writes the
 hand-off views into `build/annaba_fls/views/`, and `make signoff` rebuilds
-everything from a clean checkout, runs `signoff` in full and then the own
-checks (`make own-checks`). `make final FINAL_FROM=route` takes the routed
+everything from a clean checkout and runs `signoff` in full with the own
+checks (`make own-checks`) beside it, whose log is printed after the verdict.
+`make final FINAL_FROM=route` takes the routed
 database without the ECO round, as `signoff-01` did.
 
 `make port-report PORT_REPORT_RUN=NAME` measures the port slacks, clock
