@@ -328,6 +328,9 @@ fls4-eco-01     e94981d  ECO         +18.4     0           +5.0       n/a      0
 fls4-signoff-01 e94981d  sign-off    +18.4     0           +5.0       n/a      0     23,615       80,966
 fls4-cts-02     e94981d  clock tree  +1.3      0           +9.9       not run  n/a   23,591       84,716
 fls4-groute-02  e94981d  gl. route   +11.5     0           -12.4      0        n/a   23,763       86,247
+fls4-route-02   e94981d  det. route  +11.7     0           -4.7       0        0     not recorded not recorded
+fls4-eco-02     e94981d  ECO         +11.2     0           +5.0       n/a      0     not recorded 86,551
+fls4-signoff-02 e94981d  sign-off    +11.2     0           +5.0       n/a      0     23,633       81,191
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -366,8 +369,15 @@ both designs' function checks and ``--early`` runs.
 - ``fls4-cts-02`` and ``fls4-groute-02``: the same clone moved to commit
   5a06820, whose clock tree stage moves registers off branch nets (4 at four
   lanes), built again from the clock tree. The global route ended with no
-  overflow and 117 SLVT cells (0.15%). Its detailed route had not started
-  when this record was written.
+  overflow and 117 SLVT cells (0.15%).
+
+- ``fls4-route-02``, ``fls4-eco-02`` and ``fls4-signoff-02``: the same
+  clone moved to commit bb53573 (no change to a stage's input), ``make
+  signoff DESIGN=annaba_fls4 SIGNOFF_ARGS=--record`` from the saved global
+  route (``fls4_03.rst``). The detailed route took 3,010 s at 32.8 GB, both
+  ECO rounds routed clean at their first attempt, and the register clock
+  slew at TT is 39.5 ps. The sign-off run failed only on the pending row of
+  that slew, under which nothing failed any more, and the row was removed.
 
 - ``place-14``: a clean clone of commit 5a06820, the three-lane design from
   an empty build folder at 4 threads up to placement. The scan stitch now

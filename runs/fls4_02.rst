@@ -91,7 +91,7 @@ hold after its repair. The four-lane build has been run again from the
 clock tree only up to the global route (``fls4-groute-02``), so the miss
 stays in ``signoff/pending``.
 
-The routed picture is ``fls4_routed.png``.
+``fls4_routed.png`` now shows the final database of ``fls4-signoff-02`` (``fls4_03.rst``), which took its place.
 
 Own checks
 ----------
