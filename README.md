@@ -61,28 +61,28 @@ which is not signed off.
 
 | Target | Limit | `annaba_fls`, three lanes | Run | `annaba_fls4`, four lanes | Run |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +8.2 ps (+319.0 ps at TT, +385.5 ps at FF) | signoff-08 | +18.4 ps (+295.3 ps at TT, +356.6 ps at FF) | fls4-signoff-01 |
-| Setup, `shift` | 10 ns | met (+3.55 ns at SS) | signoff-08 | met (+3.26 ns at SS) | fls4-signoff-01 |
-| Hold, SS, TT and FF | slack 0 | +11.5 ps at SS, +9.5 ps at TT, +5.0 ps at FF, the same in both modes | signoff-08 | +10.6 ps at SS, +8.7 ps at TT, +5.0 ps at FF, the same in both modes | fls4-signoff-01 |
-| Port register skew, `func` | 5% of the period (58.8 ps) | 42.4 ps at SS, 35.4 ps at TT, 30.9 ps at FF | signoff-08 | 42.9 ps at SS, 33.1 ps at TT, 28.9 ps at FF | fls4-signoff-01 |
-| Clock slew at TT | 60 ps | 44.6 ps, 0 of 15,229 register clock pins over | signoff-08 | **78.7 ps, 2 of 15,405 register clock pins over (open)** | fls4-signoff-01 |
-| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-08 | met at SS, TT and FF | fls4-signoff-01 |
-| DRC | no rule beyond a stock block's | the sign-off command's deck: 0 markers beyond stock in the 82 of 408 windows that it reads, 45,621 markers in 15 stock rules; the other 326 windows not checked | signoff-08 | the sign-off command's deck: 0 markers beyond stock in the 87 of 432 windows that it reads, 46,943 markers in 15 stock rules; the other 345 windows not checked | fls4-signoff-01 |
-| LVS, routing | clean | clean | signoff-08 | clean | fls4-signoff-01 |
-| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-08 | passed | fls4-signoff-01 |
-| Static IR drop | 3% per rail | 0.959% (VDD), 0.901% (VSS) | signoff-08 | 0.889% (VDD), 0.940% (VSS) | fls4-signoff-01 |
-| Power, TT, workload | estimate | 76.2 mW | signoff-08 | 78.0 mW | fls4-signoff-01 |
-| Solve, full window | 28,000 cycles at four lanes (37,333 at three) | 32,604 | signoff-08, model-02 | 24,927 | fls4-signoff-01 |
-| Marginalization | 12,000 cycles at four lanes (16,000 at three) | 14,554 | signoff-08, model-02 | 11,000 | fls4-signoff-01 |
-| Placed cells | about 52,000 | 76,188 (66,776 synthesized) | signoff-08, synth-05 | 80,966 (72,218 synthesized) | fls4-signoff-01, fls4-synth-01 |
+| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +8.2 ps (+319.0 ps at TT, +385.5 ps at FF) | signoff-08 | +11.2 ps (+279.8 ps at TT, +345.9 ps at FF) | fls4-signoff-02 |
+| Setup, `shift` | 10 ns | met (+3.55 ns at SS) | signoff-08 | met (+3.27 ns at SS) | fls4-signoff-02 |
+| Hold, SS, TT and FF | slack 0 | +11.5 ps at SS, +9.5 ps at TT, +5.0 ps at FF, the same in both modes | signoff-08 | +10.8 ps at SS, +10.0 ps at TT, +5.0 ps at FF, the same in both modes | fls4-signoff-02 |
+| Port register skew, `func` | 5% of the period (58.8 ps) | 42.4 ps at SS, 35.4 ps at TT, 30.9 ps at FF | signoff-08 | 43.6 ps at SS, 32.9 ps at TT, 27.4 ps at FF | fls4-signoff-02 |
+| Clock slew at TT | 60 ps | 44.6 ps, 0 of 15,229 register clock pins over | signoff-08 | 39.5 ps, 0 of 15,405 register clock pins over | fls4-signoff-02 |
+| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-08 | met at SS, TT and FF | fls4-signoff-02 |
+| DRC | no rule beyond a stock block's | the sign-off command's deck: 0 markers beyond stock in the 82 of 408 windows that it reads, 45,621 markers in 15 stock rules; the other 326 windows not checked | signoff-08 | the sign-off command's deck: 0 markers beyond stock in the 87 of 432 windows that it reads, 47,012 markers in 16 stock rules; the other 345 windows not checked | fls4-signoff-02 |
+| LVS, routing | clean | clean | signoff-08 | clean | fls4-signoff-02 |
+| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-08 | passed | fls4-signoff-02 |
+| Static IR drop | 3% per rail | 0.959% (VDD), 0.901% (VSS) | signoff-08 | 0.889% (VDD), 0.940% (VSS) | fls4-signoff-02 |
+| Power, TT, workload | estimate | 76.2 mW | signoff-08 | 78.1 mW | fls4-signoff-02 |
+| Solve, full window | 28,000 cycles at four lanes (37,333 at three) | 32,604 | signoff-08, model-02 | 24,927 | fls4-signoff-02 |
+| Marginalization | 12,000 cycles at four lanes (16,000 at three) | 14,554 | signoff-08, model-02 | 11,000 | fls4-signoff-02 |
+| Placed cells | about 52,000 | 76,188 (66,776 synthesized) | signoff-08, synth-05 | 81,191 (72,218 synthesized) | fls4-signoff-02, fls4-synth-01 |
 | Starting utilization | 52% | 52.0% (synth-03), 51.81% with the present synthesis | synth-03, synth-05 | 52.00% | fls4-synth-01 |
 | Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-08 | die 237.696 x 170.370 um, core 235.494 x 168.210 um (1.4000) | fls4-synth-01 |
-| Global route overflow | 0 before detailed routing | 0 | groute-16 | 0 | fls4-groute-01 |
+| Global route overflow | 0 before detailed routing | 0 | groute-16 | 0 | fls4-groute-02 |
 | Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-08 | 8 chains of 1,925 or 1,926 flops (15,405) | fls4-place-01 |
-| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-08 | all 7,876 within (0 um), layout check item 4 | fls4-signoff-01 |
-| SLVT share | at most 25% | 124 cells, 0.16% | signoff-08 | 131 cells, 0.16% | fls4-signoff-01 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-08 | 93.3% and 95.0% | fls4-signoff-01 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-08 | 99.1% lines, 98.3% branches | fls4-signoff-01 |
+| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-08 | all 7,876 within (0 um), layout check item 4 | fls4-signoff-02 |
+| SLVT share | at most 25% | 124 cells, 0.16% | signoff-08 | 117 cells, 0.14% | fls4-signoff-02 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-08 | 93.3% and 95.0% | fls4-signoff-02 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-08 | 99.1% lines, 98.3% branches | fls4-signoff-02 |
 
 ## Release 1.0.1
 
