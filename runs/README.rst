@@ -92,6 +92,9 @@ cts-15       e94981d  clock tree  +0.2      0           +6.5       not run  n/a 
 place-14     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,126
 cts-16       e94981d  clock tree  +0.2      0           +6.8       not run  n/a   22,980       79,754
 groute-17    e94981d  gl. route   +5.9      0           -7.1       0        n/a   23,163       81,360
+route-07     e94981d  det. route  -13.1     -13         -5.3       0        0     not recorded not recorded
+eco-14       e94981d  ECO         +5.8      0           +5.0       n/a      0     not recorded 81,536
+signoff-09   e94981d  sign-off    +5.8      0           +5.0       n/a      0     23,025       76,228
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -394,3 +397,13 @@ both designs' function checks and ``--early`` runs.
   ``groute-16`` had +12.6 ps of setup and -13.7 ps of hold before the
   detailed route's repair, this run +5.9 ps and -7.1 ps, with the worst
   endpoint in the lanes' add stage.
+
+- ``route-07``, ``eco-14`` and ``signoff-09``: the same clone moved to
+  commit 2e2c0dc, ``make signoff SIGNOFF_ARGS=--record`` from the saved
+  global route (``signoff_09.rst``). The detailed route took 2,826 s at
+  31.9 GB with 0 violations, both ECO rounds routed clean at their first
+  attempt, and the sign-off run passed, SIGNOFF PASS with 27 checks, as did
+  every own check beside it. The route's timing is the ECO stage's
+  extraction before round 1, the cell count of eco-14 is the detailed
+  router's count in round 2, and that of signoff-09 the sign-off command's
+  placed cells.

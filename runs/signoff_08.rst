@@ -50,7 +50,8 @@ staging pair's read register to the sequencer's header register
 margin of 5 ps. The register clock slew reads 44.6 ps at TT on
 ``u_sequencer/u_issue/g_late[8].source[23]``; the ECO moved four far clock
 leaf buffers in round 1. The worst paths are in ``signoff_08_paths.txt``,
-and ``routed.png`` is the final database of this run.
+and ``routed.png`` showed the final database of this run until
+``signoff-09`` (``signoff_09.rst``) took its place.
 
 Release run
 -----------
