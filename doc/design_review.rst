@@ -335,9 +335,11 @@ plan was reviewed in the same way, and the findings below were fixed in it.
        routing or the ECO stage.
      - each design's ``make signoff`` from a clean checkout, recorded with
        the stages that it spanned (``fls4-signoff-01`` ran from an empty
-       build folder to sign-off without a break and failed only the register
-       clock slew of two pins; the three-lane design with the present flow
-       is not built yet)
+       build folder to sign-off without a break; ``fls4-signoff-02``
+       resumed from its saved global route and passed every check on its
+       figures; ``signoff-09`` resumed the three-lane build from its saved
+       global route and passed), with no detailed route or ECO
+       stage of one design beside those of the other
    * - R18
      - The slice stage looked up the spill registers, which four lanes do not
        build, and its column rule would give 8 columns to position slices of

@@ -86,3 +86,45 @@ runs passed on the netlists, DRC found 0 markers beyond stock rules in the
 87 windows that the deck reads (the other 345 windows not checked), and the
 goals on solve and marginalization at four lanes passed. The routed picture
 is ``fls4_routed.png``.
+
+Own checks
+----------
+
+``make signoff`` then ran the own checks on the final database and netlist,
+and every one passed:
+
+- Scan flush: SCAN FLUSH PASS through the eight chains (15,405 flops, 1,925
+  or 1,926 a chain), and both broken copies fail.
+- Reset four-state simulation: RESET X PASS at four lanes, and the broken
+  copy fails.
+- Layout check: LAYOUT CHECK PASS, every item, with a utilization of
+  60.05%, 117 SLVT cells of 81,191 (0.14%), all 7,876 slice registers at
+  their sites (four lanes of 457 sited registers each) and every macro clock
+  within its windows at SS and FF. Its self-test fails every planted fault.
+- Views: VIEWS CHECK PASS, and its self-test fails on every bad input.
+- Abstract check at the top: TOP SHELL PASS, 1,238 of 1,238 camera bus
+  nets, and both planted faults fail it.
+
+``make signoff`` ended with exit status 2, from the sign-off verdict alone.
+``make port-report DESIGN=annaba_fls4 PORT_REPORT_RUN=fls4-signoff-02`` then
+measured the figures of the integration notes' four-lane section on the
+same database and the SPEF of its views.
+
+Release run
+-----------
+
+With the pending row removed and the run's figures in ``runs/signoff.csv``,
+``signoff run signoff/annaba_fls4.toml --release -j 6`` ran on the same
+database from the project's checkout at commit bfef909, with the locked
+limits beside it::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        2 of 2 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS annaba_fls4: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+Its figures equal those of ``fls4-signoff-02``. The locked limits of the
+derivative hold no outline, so the goals checked are those on solve and
+marginalization at four lanes, and the die stays fixed by the settings file
+and the floorplan and layout checks.
