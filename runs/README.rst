@@ -334,6 +334,7 @@ fls4-groute-02  e94981d  gl. route   +11.5     0           -12.4      0        n
 fls4-route-02   e94981d  det. route  +11.7     0           -4.7       0        0     not recorded not recorded
 fls4-eco-02     e94981d  ECO         +11.2     0           +5.0       n/a      0     not recorded 86,551
 fls4-signoff-02 e94981d  sign-off    +11.2     0           +5.0       n/a      0     23,633       81,191
+fls4-signoff-03 e94981d  sign-off    +11.2     0           +5.0       n/a      0     23,633       81,191
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -381,6 +382,11 @@ both designs' function checks and ``--early`` runs.
   ECO rounds routed clean at their first attempt, and the register clock
   slew at TT is 39.5 ps. The sign-off run failed only on the pending row of
   that slew, under which nothing failed any more, and the row was removed.
+  The release run on its database passed (SIGNOFF PASS, 29 checks).
+
+- ``fls4-signoff-03``: ``make signoff DESIGN=annaba_fls4`` again in the same
+  clone at commit 1b8c181, with the row removed, on the same database:
+  SIGNOFF PASS, 27 checks (``fls4_03.rst``).
 
 - ``place-14``: a clean clone of commit 5a06820, the three-lane design from
   an empty build folder at 4 threads up to placement. The scan stitch now
@@ -403,7 +409,8 @@ both designs' function checks and ``--early`` runs.
   global route (``signoff_09.rst``). The detailed route took 2,826 s at
   31.9 GB with 0 violations, both ECO rounds routed clean at their first
   attempt, and the sign-off run passed, SIGNOFF PASS with 27 checks, as did
-  every own check beside it. The route's timing is the ECO stage's
+  every own check beside it, and the release run on its database passed
+  (SIGNOFF PASS, 29 checks). The route's timing is the ECO stage's
   extraction before round 1, the cell count of eco-14 is the detailed
   router's count in round 2, and that of signoff-09 the sign-off command's
   placed cells.

@@ -128,3 +128,19 @@ Its figures equal those of ``fls4-signoff-02``. The locked limits of the
 derivative hold no outline, so the goals checked are those on solve and
 marginalization at four lanes, and the die stays fixed by the settings file
 and the floorplan and layout checks.
+
+Second make signoff run
+-----------------------
+
+``fls4-signoff-03`` is ``make signoff DESIGN=annaba_fls4
+SIGNOFF_ARGS=--record`` in the same clone moved to commit 1b8c181, whose
+pending list no longer holds the clock slew row. Make found every stage up
+to date, so the run is the sign-off command and the own checks beside it on
+``fls4-signoff-02``'s database::
+
+    SIGNOFF PASS annaba_fls4: 27 passed; not applicable: lock, frozen,
+    antenna, rebuilt, levels, faults, record
+
+Its figures equal those of ``fls4-signoff-02``, and ``--record`` left the
+clone's ``runs/signoff.csv`` unchanged. Every own check passed beside it, each
+failing its broken input, and ``make signoff`` ended with exit status 0.

@@ -106,3 +106,20 @@ final database and netlist, and every one passed:
   and both planted faults fail it.
 
 ``make signoff`` ended with exit status 0.
+
+Release run
+-----------
+
+``signoff run signoff/annaba_fls.toml --release -j 6`` on the same database,
+from the project's checkout at commit 0a16c2d (``runs/signoff.csv`` with this
+run's figures) and with the locked limits beside it::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS annaba_fls: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+
+The goals are the die (39,498 um2, at most 39,499), solve (24,453 cycles at
+four lanes) and marginalization (10,916). Its figures equal those of
+``signoff-09``.
