@@ -20,7 +20,7 @@ buffer's four entry positions alternate with the three lanes. The four-lane
 final database is `runs/fls4_routed.png`.
 
 **Status of `annaba_fls`: SIGNOFF PASS in `signoff-09`, from a clean
-checkout; release 1.1.** The RTL is frozen at commit e94981d. `signoff-09`
+checkout; release 1.1 (commit 17f5849).** The RTL is frozen at commit e94981d. `signoff-09`
 is `make signoff` in a clean clone of commit 5a06820, built from an empty
 build folder up to placement at 4 threads (`place-14`) and from there at 8
 threads (`cts-16`, `groute-17`, `route-07`, `eco-14`), with the flow of the
@@ -35,7 +35,7 @@ them. Releases 1.0 and 1.0.1 shipped `signoff-08`'s database, built with the
 flow of commit 959c5da.
 
 **Status of `annaba_fls4`: SIGNOFF PASS in `fls4-signoff-03`, from a clean
-checkout; release 1.1.** `fls4-signoff-02` is `make
+checkout; release 1.1 (commit 17f5849).** `fls4-signoff-02` is `make
 signoff DESIGN=annaba_fls4` in a clean clone of commit b6db8bf, built from
 an empty build folder at 8 threads up to the global route, rebuilt from the
 clock tree at commit 5a06820, whose clock tree stage moves registers off
@@ -84,8 +84,10 @@ the stages of commit 5a06820, which release 1.1 keeps unchanged.
 
 ## Release 1.1
 
-Release 1.1 holds two signed-off designs built from the same frozen RTL
-(commit e94981d), each with its own database, views and integration notes.
+Release 1.1 is commit 17f5849, the commit that added this section. It holds
+two signed-off designs built from the same frozen RTL (commit e94981d), each
+with its own database, views and integration notes. Their stages are those
+of commit 5a06820, which the later commits up to release 1.1 leave unchanged.
 
 | Design | Sign-off run | Release run on its database |
 |---|---|---|
