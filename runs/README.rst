@@ -414,3 +414,9 @@ both designs' function checks and ``--early`` runs.
   extraction before round 1, the cell count of eco-14 is the detailed
   router's count in round 2, and that of signoff-09 the sign-off command's
   placed cells.
+
+- ``fls4-release-03``: the locked limits copied again, with the derivative's
+  new goal on the die area (at most 40,497 um2). ``signoff run --release``
+  on the database of ``fls4-signoff-02`` from the checkout at commit
+  8b3dd24: SIGNOFF PASS, 29 checks, goals 3 of 3 with the die at
+  40,496 um2 (``fls4_04.rst``).

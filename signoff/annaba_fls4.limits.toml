@@ -73,3 +73,8 @@ max = 28000
 figure = "marg_cycles_at_4_lanes"
 value = "bench_marg_cycles * bench_lanes / 4"
 max = 12000
+
+# outline of the four-lane derivative from its first synthesis, 237.696 x 170.370 um
+[[goal]]
+figure = "die_area_um2"
+max = 40497

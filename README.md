@@ -218,15 +218,15 @@ Closed:
   (every item, the macro clocks included), the view check and the abstract
   check at the top pass, and each fails on its broken input
   (`runs/signoff_09.rst`, `runs/fls4_02.rst`, `runs/fls4_03.rst`),
+- the four-lane die as a goal of the derivative's locked limits
+  (`die_area_um2` at most 40,497 um2): the release run on the database of
+  `fls4-signoff-02` with the limits copied again passes it, 40,496 um2
+  (`fls4-release-03`, `runs/fls4_04.rst`),
 - the port report of the integration notes (`make port-report`), whose
   figures in `doc/integration.rst` are those of `signoff-09` and
   `fls4-signoff-02`.
 
 Open (the misses with a figure are rows of `signoff/pending`):
-- the four-lane die as a goal of the derivative's locked limits: the
-  outline is fixed at 237.696 x 170.370 um (40,496.3 um2) in its settings
-  file and held by the floorplan and layout checks, but its locked limits
-  hold no `die_area_um2` goal yet,
 - DRC beyond the sign-off command's sample: its deck reads 82 of the
   three-lane die's 408 windows of 10 um and 87 of the four-lane die's 432,
   and the other windows are not checked by any check of the project. DRC is the command's check, so the project keeps none of its
