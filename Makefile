@@ -104,7 +104,7 @@ $(BUILD)/reports/groute_place_map.png: $(BUILD)/groute_place.def flow/congestion
 	klayout -zz -rd def_path=$< -rd report=$(BUILD)/reports/groute_place_congestion.rpt \
 	  -rd out=$@ -r flow/congestion_map.py
 
-$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/cts.tcl flow/restitch.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
+$(BUILD)/cts.odb: $(BUILD)/placed.odb $(SDC_FILE) $(SHIFT_SDC_FILE) flow/cts.tcl flow/clock_tree.tcl flow/restitch.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
 	$(call TIMED,cts) $(OPENROAD) -log $(BUILD)/logs/cts.log flow/cts.tcl
 
 $(BUILD)/groute.odb: $(BUILD)/cts.odb $(SHIFT_SDC_FILE) flow/groute.tcl flow/stage_procs.tcl $(STAGE_SCRIPTS)
@@ -368,6 +368,21 @@ signoff: $(FINAL)/$(DESIGN).gds
 	wait $$checks || status=1; \
 	cat $(BUILD)/logs/own_checks.log; \
 	exit $$status
+
+# clock network, insertion delay and added cells
+# On the final database it reads the sign-off run's parasitics, power table and
+# the stage logs; CLOCK_REPORT_DB names an earlier stage, which is then read on
+# estimates alone.
+CLOCK_REPORT_DB ?= $(FINAL)/$(DESIGN).final.odb
+CLOCK_REPORT_SIGNOFF ?= $(BUILD)/signoff/full
+.PHONY: clock-report
+clock-report: $(CLOCK_REPORT_DB) flow/clock_report.tcl
+	mkdir -p $(BUILD)/reports
+	CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) CLOCK_REPORT_OUT=$(BUILD)/reports/clock_report.txt \
+	  $(if $(filter $(FINAL)/%,$(CLOCK_REPORT_DB)),CLOCK_REPORT_SPEF=$(CLOCK_REPORT_SIGNOFF)/parasitics \
+	  CLOCK_REPORT_POWER=$(CLOCK_REPORT_SIGNOFF)/power/instances.tsv CLOCK_REPORT_LOGS=$(BUILD)/logs \
+	  CLOCK_REPORT_NETLIST=$(BUILD)/synth/$(DESIGN).synth.v) \
+	  $(call TIMED,clock_report) $(OPENROAD) -log $(BUILD)/logs/clock_report.log flow/clock_report.tcl
 
 clean:
 	rm -rf $(BUILD)

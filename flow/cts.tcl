@@ -68,76 +68,26 @@ foreach iterm $macro_clocks {
 
 # clock tree
 # Clock wires are estimated on M5, which the tree routes on, and not at the
-# platform's average clock layer, which is three times as resistive. Nearly every
-# register sits behind one of 279 clock gates, and the builder balances the gated
-# branches against the few free ones with delay buffers. Three buffer sizes let it
-# match them more closely than BUFx12f alone, which left 120 ps of skew on
-# sequencer paths.
+# platform's average clock layer, which is three times as resistive. The branches
+# below the trunk are built first (flow/clock_tree.tcl), and the tree builder then
+# sees only their branch cells, so it makes the trunk and nothing else.
+source flow/clock_tree.tcl
 set_wire_rc -clock -layer M5
 repair_clock_inverters
+build_branches 28 40 4 60
+root_buffer_at_pin BUFx12f_ASAP7_75t_L
+cut_branches
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets
-
-# registers on branch nets
-# The builder can leave a register on a branch net among the leaf buffers that the
-# net drives. Its clock pin then ends a long trunk wire one stage early, and in
-# fls4-signoff-01 two such pins read 78.7 ps of clock slew at TT. Each moves to the
-# leaf net of the nearest buffer on the same branch, the depth of its neighbours,
-# before the macros' clock pins are chosen from their registers' arrivals.
-proc registers_off_branches {} {
-  set block [ord::get_db_block]
-  set moved 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set registers {}
-    set buffers {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [[$inst getMaster] getName]
-      if {[$iterm isOutputSignal]} {
-        continue
-      } elseif {[string match SDFH* $master] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
-        lappend registers $iterm
-      } elseif {[string match BUF* $master] && [string match clkbuf_leaf* [$inst getName]]} {
-        lappend buffers $inst
-      }
-    }
-    if {[llength $registers] == 0 || [llength $buffers] == 0} {
-      continue
-    }
-    foreach iterm [lsort -command {apply {{a b} {
-      string compare [[$a getInst] getName] [[$b getInst] getName]
-    }}} $registers] {
-      lassign [$iterm getAvgXY] found x y
-      set nearest ""
-      foreach buffer $buffers {
-        lassign [$buffer getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$nearest eq "" || $distance < $best} {
-          set nearest $buffer
-          set best $distance
-        }
-      }
-      set leaf [[$nearest findITerm Y] getNet]
-      $iterm disconnect
-      $iterm connect $leaf
-      puts [format "register off branch %s: %s to %s, %.1f um from its buffer" [$net getName] \
-        [[$iterm getInst] getName] [$leaf getName] [expr {$best / 1000.0}]]
-      incr moved
-    }
-  }
-  puts "registers moved off branch nets: $moved"
-}
-
-registers_off_branches
+  -repair_clock_nets -dont_use_dummy_load
+join_branches
 
 # port budgets after the tree
 # The SDC is read again with the tree built, so that at_mean_arrival counts the port
 # budgets from the registers' mean clock arrival at each corner.
 set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+delay_early_branches 0.35 25 15
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 
@@ -146,8 +96,10 @@ estimate_parasitics -placement
 # earliest bank register: the next buffer up, or the input of that register's clock
 # gate. The macro then sees its clock before every one of its bank registers, so
 # hold at its inputs gains at least a stage delay while setup there has hundreds of
-# ps to spare, and the read data leaves earlier. Nets below a clock gate never
-# qualify, so no macro ends up behind a gate.
+# ps to spare, and the read data leaves earlier. Nets below a clock gate or below
+# the buffer that stands in for one never qualify, so no macro ends up behind a
+# gate, and one whose earliest write-side register is ungated still clocks a whole
+# branch ahead of it.
 set register_arrival [dict create]
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
   dict set register_arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners ss]
@@ -168,6 +120,9 @@ proc ungated_nets_above {net root} {
     set master [[$driver getMaster] getName]
     if {[string match BUF* $master]} {
       set net [[$driver findITerm A] getNet]
+      if {[string match clk_branch* [$driver getName]]} {
+        set found {}
+      }
     } elseif {[string match ICG* $master]} {
       set net [[$driver findITerm CLK] getNet]
       set found {}
@@ -207,82 +162,23 @@ foreach iterm $macro_clocks {
 close $report
 puts [exec cat $reports/cts_macro_clocks.txt]
 
-source flow/restitch.tcl
-
-# long clock leaves split between copies of their buffer
-# The builder clusters sinks only on nets of 200 sinks or more, so a small gated
-# branch can end in a leaf net whose registers lie 135 um apart, and its far pins
-# then break the clock slew limit after routing. Its sinks are grouped along the
-# net's longer side, and each further group gets a copy of the leaf buffer on the
-# same input, placed at the group's centre, so that no register gains a stage. The
-# split comes after the chains are walked again, so that they follow the leaves as
-# the builder made them.
-proc split_long_leaves {limit} {
-  set block [ord::get_db_block]
-  set split 0
-  set copies 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-      continue
-    }
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {([[$iterm getMTerm] getSigType] eq "CLOCK" && [string match SDFH* [[[$iterm getInst] getMaster] getName]])
-                || [string match clkload* [[$iterm getInst] getName]]} {
-        lappend sinks $iterm
-      } else {
-        set sinks {}
-        break
-      }
-    }
-    if {$driver eq "" || [llength $sinks] < 2 || ![string match BUF* [[$driver getMaster] getName]]} {
-      continue
-    }
-    set points [lmap iterm $sinks {lrange [$iterm getAvgXY] 1 2}]
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / 1000.0}]
-    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / 1000.0}]
-    if {$width + $height <= $limit} {
-      continue
-    }
-    set groups [expr {int(ceil(($width + $height) / $limit))}]
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set order [lsort -integer -index [expr {$axis + 1}] [lmap iterm $sinks point $points {list $iterm {*}$point}]]
-    set size [expr {int(ceil([llength $order] / double($groups)))}]
-    set input [[$driver findITerm A] getNet]
-    for {set group 0} {$group * $size < [llength $order]} {incr group} {
-      set members [lrange $order [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-      set cx [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members]))}]
-      set cy [expr {round([tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / double([llength $members]))}]
-      if {$group == 0} {
-        $driver setLocation $cx $cy
-        continue
-      }
-      set name "[$driver getName]_split$group"
-      set copy [odb::dbInst_create $block [$driver getMaster] $name]
-      $copy setLocation $cx $cy
-      $copy setPlacementStatus PLACED
-      [$copy findITerm A] connect $input
-      set leaf [odb::dbNet_create $block "[$net getName]_split$group"]
-      $leaf setSigType CLOCK
-      [$copy findITerm Y] connect $leaf
-      foreach member $members {
-        set iterm [lindex $member 0]
-        $iterm disconnect
-        $iterm connect $leaf
-      }
-      incr copies
-    }
-    incr split
+# a clock buffer of each macro's own
+# A macro's clock pin loads its tap with 25 fF, which a stand-in or delay buffer
+# cannot drive, so each macro gets the BUFx12f beside its pins here, the one that
+# the ECO stage moves along the tree.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} {
+    continue
   }
-  puts "clock leaves split: $split, with $copies buffer copies"
+  set pins [lmap iterm [$inst getITerms] {
+    expr {[[$iterm getMTerm] getName] in $clock_pins && [$iterm getNet] ne "NULL" ? $iterm : [continue]}
+  }]
+  lassign [[lindex $pins 0] getAvgXY] found x y
+  new_clock_buffer "[$inst getName]_clock" BUFx12f_ASAP7_75t_L [list $x $y] [[lindex $pins 0] getNet] $pins
 }
 
-split_long_leaves 40
+source flow/restitch.tcl
+
 detailed_placement
 restore_slice_flops
 estimate_parasitics -placement

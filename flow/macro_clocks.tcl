@@ -123,10 +123,15 @@ proc place_macro_clocks {report_path} {
     # Each clock pin of a macro loads its net with 25 fF, fifty times a register's
     # clock pin, which slows every register on that net. The macro's pins move to a
     # buffer beside them, and the buffer's input takes the macro's place in the tree.
-    set tap [[lindex $iterms 0] getNet]
-    lassign [[lindex $iterms 0] getAvgXY] found x y
-    set buffer [insert_clock_buffer "${macro}_clock" BUFx12f_ASAP7_75t_L $tap $iterms [list $x $y]]
+    # The clock tree stage already gives each macro this buffer.
+    set buffer [$block findInst "${macro}_clock"]
+    if {$buffer eq "NULL"} {
+      set tap [[lindex $iterms 0] getNet]
+      lassign [[lindex $iterms 0] getAvgXY] found x y
+      set buffer [insert_clock_buffer "${macro}_clock" BUFx12f_ASAP7_75t_L $tap $iterms [list $x $y]]
+    }
     set input [$buffer findITerm A]
+    set tap [$input getNet]
     dict set rewired [$tap getName] $tap
     set lags [macro_lags $pins $writers $readers]
     puts $report "  own buffer [$buffer getName] on [$tap getName]: [lags_text $lags]"
