@@ -379,3 +379,88 @@ flops, the IR drop, the lanes' multiply stage with the unused SLVT share, the
 broadcast span, the macro clock windows and hold margins, reset and modes,
 the ``FLS_LANES`` define through synthesis and the design file, and the cell
 ceiling of the limits.
+
+Clock plan of release 1.2
+-------------------------
+
+The clock plan of the specification's clocking section was reviewed before
+its first build, with the requirements and the plan of the revision alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 6 30 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R21
+     - The first sizing rules missed the 60 ps clock slew at TT. A leaf of 28
+       registers over 44 um (50.7 fF) took BUFx8 at 56 to 58 ps before the
+       wire's resistance, ICGx1 at its 8 fF limit gave 62 ps, ICGx5 had no
+       limit, and one BUFx2 in a gate's place could drive a bank's 128 read
+       registers (26 to 54 fF, 98 to 205 ps).
+     - high
+     - Leaves over 40 fF take BUFx12f and span at most 40 um. ICGx1 up to
+       7 fF and ICGx2 up to 14 fF. Ungated leaves are grouped four at most
+       behind a stand-in buffer sized from its load like a gate. A gate is
+       never cloned, because a copy adds a latch that the RTL does not have
+       and that the equivalence check would compare.
+     - the sign-off command's register clock slew at TT (``signoff-10``)
+   * - R22
+     - The plan's budget of 35 ps for an ungated branch is below BUFx2's own
+       delay at SS, and its register mean of about 270 ps came out at 316 to
+       326 ps from the Liberty tables.
+     - high
+     - The insertion delay is measured at every stage and judged against the
+       300 ps target on the sign-off's figure. The balance step adds delay
+       only up to the arrival that 35% of the registers reach.
+     - the clock reports of ``cts-18`` and ``groute-18`` and the sign-off's
+       clock arrival at SS (``signoff-10``)
+   * - R23
+     - An ungated port register one BUFx2 and a BUFx4f below the trunk
+       arrives 64 ps before the mean at SS, past the 58.8 ps port skew limit.
+     - high
+     - Early branches get BUFx2 stages ahead of their branch cell, one for
+       each 25 ps that they lie more than 15 ps before the goal.
+     - port skew in both modes at SS, TT and FF (``signoff-10``)
+   * - R24
+     - Leaves of different sizes under one gate (28 registers at 50 fF on
+       BUFx8 beside 14 at 21 fF on BUFx6f) differ by 27 to 39 ps at SS, which
+       would take the lanes' multiply stage from +8.2 ps to -19 to -31 ps.
+     - high
+     - Every leaf under one gate takes the size of its largest, and a gate's
+       registers are halved into parts of equal count.
+     - setup at SS in ``func`` (``signoff-10``), the lane stages among its
+       worst paths
+   * - R25
+     - With an ungated write-side register, a tap one stage above its leaf
+       is the stand-in's output, a BUFx2 that the macro's 25 fF pin would
+       slow, and the write side then clocks with the macro. The ECO stage's
+       5 ps write lag leaves the macro inputs' 50 ps hold to the hold repair.
+     - medium
+     - Nets below a stand-in never qualify as taps, like nets below a gate,
+       and each macro gets its own BUFx12f in the clock tree stage, which
+       the ECO stage moves along the tree. The hold at the macro inputs is
+       repaired with the rest, as in release 1.1.
+     - the layout check's macro clock windows and hold at FF in both modes
+       (``signoff-10``); ``cts-17`` without the macros' buffers had a macro
+       clock at 681 ps and -338 ps of hold before repair
+   * - R26
+     - Moving late branches one trunk stage up leaves about 30 ps either way
+       and loads trunk nets that the tree builder had balanced. Scan hops
+       from an early branch to a late one need two or three hold buffers at
+       FF.
+     - medium
+     - The step is dropped: in the clock study, three passes moved 121, 92
+       and 112 branches and took the mean from 299.6 to 337.5 ps on
+       placement estimates. The chains are stitched again leaf by leaf,
+       latest arrival first, and hold is repaired in both modes.
+     - the clock study (``cts-study-01``), shift hold at FF (``signoff-10``)
+       and the scan flush of all eight chains
+
+The plan's other cases were worked without a failing case: read register
+hold at FF, the gated write side at the macro inputs, on-chip variation on the
+shorter tree, the test enable in ``shift``, and the power estimate, in which
+about 3.1 mW of register clock pins stays whatever the structure.

@@ -630,13 +630,63 @@ Clocking and test
 
 One clock tree serves the flops, the clock gates and the nine macros. Every
 register group with a load enable sits behind ``fls_clock_gate``, whose test
-enable is ``scan_en``. The macros' clock pins are kept off the tree while it is
-built and then joined to it one stage above the leaf net of their earliest
-write-side bank register (address, enables and write data), at the input of
-that register's clock gate or at the buffer that drives its leaf net. A macro
-thus sees its clock one stage before its write-side registers, so the data at
-its inputs meets the 50 ps hold with that stage's delay to spare, while setup
-at those inputs has hundreds of picoseconds to spare.
+enable is ``scan_en``. Every register is two cells below the trunk: a branch
+cell and a leaf buffer.
+
+=======  ==========================  ==============================================
+Level    Cells                       Placement and size
+=======  ==========================  ==============================================
+root     BUFx12f                     at the ``clk`` pin, so that the port's driving
+                                     cell sees one input pin and no wire
+trunk    BUFx8 to BUFx24, in three   the branch cells split in four at the medians
+         levels                      twice over (193 at three lanes), each buffer at
+                                     the centre of its part and sized from its load
+branch   clock gate ICGx1 to ICGx5,  the gate at the centre of its leaves; the
+         or BUFx2 to BUFx6f for      ungated leaves are grouped four at most within
+         ungated leaves              60 um behind a buffer in a gate's place
+leaf     BUFx4f, BUFx6f, BUFx8 or    one for each cluster of at most 28 registers
+         BUFx12f                     within 40 um (half-perimeter), at its centre
+=======  ==========================  ==============================================
+
+Clusters are found by halving a group at the median of its longer side until
+each part is small enough. A load is estimated from the pins (0.5 fF for a
+register clock pin, the Liberty input capacitance for the others) and 0.2 fF
+per um over 0.6 s sqrt(n) + s of wire for n pins spread over a half-perimeter
+of s um. At TT with 30 ps at the input, BUFx4f reaches 41 ps of output slew
+at 20 fF, BUFx6f 55 ps at 40 fF, BUFx8 46 ps at 40 fF and BUFx12f 47 ps at
+60 fF, so leaves are sized BUFx4f up to 20 fF, BUFx6f up to 30 fF, BUFx8 up to
+40 fF and BUFx12f above, and every leaf under one gate takes the largest size
+that any of them needs. A gate is sized from its leaves' pins and wire: ICGx1
+up to 7 fF, ICGx2 up to 14 fF, ICGx3 up to 20 fF, ICGx4 up to 26 fF and ICGx5
+above. The five sizes share the function, the pins and the 2.27 fF clock
+input, so a resized gate is the same gate to every check. A stand-in buffer is
+BUFx2 up to 6 fF, BUFx3 up to 10 fF, BUFx4f up to 16 fF and BUFx6f above.
+
+Every branch cell is three trunk buffers below the root. The tree builder's
+H-tree over the same 193 branch cells was five levels deep, with 240 um of
+wire to the average cell, and it left the register mean 12 ps later on
+placement estimates (``cts-study-01``). A trunk buffer is BUFx8 up to 40 fF,
+BUFx12f up to 60 fF, BUFx16f up to 80 fF and BUFx24 above. The trunk is
+balanced by its equal depth alone, and a branch below a large gate (a row
+buffer word of 128 registers in five or six leaves) arrives about 100 ps
+after its trunk tap at SS, while an ungated branch takes about 60 ps. Once
+the tree is built, each branch whose
+registers arrive on average more than 15 ps before the arrival that 35% of
+the registers reach gets BUFx2 stages ahead of its branch cell, one for each
+25 ps or part of it. No other delay is added. In release 1.1 the tree builder
+gave each gate a branch of BUFx12f down to 15 registers a leaf and matched the
+ungated registers to those branches with delay buffers, which put every
+register 345.7 to 429.1 ps after the pin at SS.
+
+The macros' clock pins are kept off the tree while it is built and then
+joined to it one stage above the leaf net of their earliest write-side bank
+register (address, enables and write data): at the input of that register's
+clock gate, or of the buffer that stands in for one, since nets below either
+never qualify. Each macro gets a BUFx12f of its own beside its pins, because
+its 25 fF clock pin would slow any branch cell. A macro thus sees its clock at
+least a branch before its write-side registers, so the data at its inputs
+meets the 50 ps hold with that branch's delay to spare, while setup at those
+inputs has hundreds of picoseconds to spare.
 
 The read data registers must clock within about 188 ps of their macro's clock
 pin at SS, the time that the macro's read hold leaves (an estimate, because
@@ -645,8 +695,8 @@ for a word of 128 registers along the 84 um pin edge needs a three-level
 branch below it, which arrived 361 ps after the macro in the first pass. The
 read data registers of the banks and of the staging pair therefore have no
 load enable and load in every cycle, which gives the same contents because a
-macro holds its read output between reads. They hang on ungated leaves at the
-depth of the macro's pin, never below the write side's extra stage.
+macro holds its read output between reads. They hang on ungated branches, a
+branch below the macro's tap.
 
 The block has no synchronizer because it has one clock and a synchronous
 reset. Scan uses eight chains of equal length within 5%, stitched by

@@ -217,7 +217,7 @@ proc clock_cell_kind {inst} {
   switch -regexp -- [plain [$inst getName]] {
     {_split\d+$} {return split}
     {(^|/)clkbuf_leaf_} - {_leaf\d+$} {return leaf}
-    {(^|/)clkbuf_} - {^clk_root$} {return tree}
+    {(^|/)clkbuf_} - {^clk_root$} - {^clk_trunk} {return tree}
     {_clock$} - {_clock_delay\d+$} {return macro}
     {(^|/)delaybuf_} - {_delay\d+$} {return delay}
     {(^|/)clkload} {return load}
@@ -444,7 +444,7 @@ for {set level 0} {$level <= $deepest} {incr level} {
 table $report {level cells tree branch leaf split delay gate macro other registers macros gates loads nets wire_um wire power_mw masters} $rows
 puts $report ""
 puts $report "Level 0 is the net of the clk port. Cells are the drivers of the level's nets, by kind:"
-puts $report "tree (clkbuf_*, clk_root), branch (stand-ins clk_branch*), leaf (clkbuf_leaf_*, *_leaf<n>),"
+puts $report "tree (clkbuf_*, clk_root, clk_trunk*), branch (stand-ins clk_branch*), leaf (clkbuf_leaf_*, *_leaf<n>),"
 puts $report "split (leaf copies *_split*), delay (delaybuf_*, *_delay<n>),"
 puts $report "gate (ICG*), macro (*_clock, *_clock_delay*). The sinks on the level's nets are register"
 puts $report "clock pins, macro clock pins, clock gate CLK pins and dummy loads (clkload*). Wire is the"
@@ -809,7 +809,7 @@ set added_kinds {
   setup       {setup repair buffers}           {rebuffer*, split*}       {repair_timing -setup}                       setup
   clone       {setup repair clones}            {clone*}                  {repair_timing -setup}                       clone
   hold        {hold repair buffers}            {hold*}                   {repair_timing -hold}                        hold
-  tree        {clock tree buffers}             {clkbuf_*, clk_root}      {clock_tree_synthesis, root_buffer_at_pin}   tree
+  tree        {clock tree buffers}             {clkbuf_*, clk_root, clk_trunk*} {clock_tree_synthesis, build_trunk}     tree
   branch      {clock branch stand-ins}         {clk_branch<n>}           {build_branches, clock tree stage}           -
   leaf        {clock leaf buffers}             {clkbuf_leaf_*, *_leaf<n>} {clock_tree_synthesis, build_branches}     leaf
   delay       {clock delay buffers}            {delaybuf_*, *_delay<n>}  {clock_tree_synthesis, delay_early_branches} delay

@@ -284,3 +284,55 @@ proc delay_early_branches {share stage tolerance} {
   puts [format "branch delay: goal %.1f ps at SS, %d branches delayed with %d BUFx2" $goal $delayed $added]
 }
 
+# trunk of fixed depth
+# Each level splits its branch cells in four at the medians, so that every branch
+# cell is the same number of buffers below the root. The tree builder's H-tree over
+# the same 193 cells was five levels deep, with 240 um of wire to the average cell.
+set trunk_sizes {40 BUFx8_ASAP7_75t_L 60 BUFx12f_ASAP7_75t_L 80 BUFx16f_ASAP7_75t_L 1e9 BUFx24_ASAP7_75t_L}
+
+proc halves {items} {
+  if {[llength $items] < 2} {
+    return [list $items]
+  }
+  set xs [lmap item $items {lindex $item 1}]
+  set ys [lmap item $items {lindex $item 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
+}
+
+proc trunk_level {name items input depth} {
+  set loads [expr {$depth == 0 ? [lmap item $items {lindex $item 0}] : {}}]
+  set buffer [new_clock_buffer $name BUFx12f_ASAP7_75t_L [centre $items] $input $loads]
+  set net [[$buffer findITerm Y] getNet]
+  if {$depth > 0} {
+    set index 0
+    foreach half [halves $items] {
+      foreach part [halves $half] {
+        if {[llength $part]} {
+          trunk_level ${name}_$index $part $net [expr {$depth - 1}]
+          incr index
+        }
+      }
+    }
+  }
+  set master [size_for $::trunk_sizes [net_load $net]]
+  $buffer swapMaster [[ord::get_db] findMaster $master]
+  dict incr ::trunk_counts $master
+}
+
+proc build_trunk {depth} {
+  set root [[ord::get_db_block] findNet clk_root_net]
+  set items {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend items [list $iterm $x $y]
+    }
+  }
+  set ::trunk_counts [dict create]
+  trunk_level clk_trunk $items $root $depth
+  puts "trunk over [llength $items] branch cells, $depth levels below its first buffer: $::trunk_counts"
+}

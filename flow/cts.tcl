@@ -69,18 +69,13 @@ foreach iterm $macro_clocks {
 # clock tree
 # Clock wires are estimated on M5, which the tree routes on, and not at the
 # platform's average clock layer, which is three times as resistive. The branches
-# below the trunk are built first (flow/clock_tree.tcl), and the tree builder then
-# sees only their branch cells, so it makes the trunk and nothing else.
+# below the trunk are built first and the trunk above them (flow/clock_tree.tcl).
 source flow/clock_tree.tcl
 set_wire_rc -clock -layer M5
 repair_clock_inverters
 build_branches 28 40 4 60
 root_buffer_at_pin BUFx12f_ASAP7_75t_L
-cut_branches
-clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -repair_clock_nets -dont_use_dummy_load
-join_branches
+build_trunk 2
 
 # port budgets after the tree
 # The SDC is read again with the tree built, so that at_mean_arrival counts the port
