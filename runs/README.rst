@@ -95,6 +95,12 @@ groute-17    e94981d  gl. route   +5.9      0           -7.1       0        n/a 
 route-07     e94981d  det. route  -13.1     -13         -5.3       0        0     not recorded not recorded
 eco-14       e94981d  ECO         +5.8      0           +5.0       n/a      0     not recorded 81,536
 signoff-09   e94981d  sign-off    +5.8      0           +5.0       n/a      0     23,025       76,228
+cts-17       e94981d  clock tree  +6.0      0           -4.3       not run  n/a   22,791       83,729
+cts-18       e94981d  clock tree  +6.0      0           -23.8      not run  n/a   22,449       79,000
+groute-18    e94981d  gl. route   +5.5      0           -3.5       0        n/a   22,612       80,322
+cts-19       e94981d  clock tree  +8.3      0           +5.1       not run  n/a   22,483       79,495
+groute-19    e94981d  gl. route   +2.5      0           -1.2       0        n/a   22,637       80,688
+groute-20    e94981d  gl. route   -17.3     -85         -11.3      0        n/a   22,473       80,693
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -335,6 +341,11 @@ fls4-route-02   e94981d  det. route  +11.7     0           -4.7       0        0
 fls4-eco-02     e94981d  ECO         +11.2     0           +5.0       n/a      0     not recorded 86,551
 fls4-signoff-02 e94981d  sign-off    +11.2     0           +5.0       n/a      0     23,633       81,191
 fls4-signoff-03 e94981d  sign-off    +11.2     0           +5.0       n/a      0     23,633       81,191
+fls4-cts-03     e94981d  clock tree  +8.2      0           +5.9       not run  n/a   23,213       86,367
+fls4-cts-04     e94981d  clock tree  +8.2      0           +6.2       not run  n/a   22,950       82,723
+fls4-groute-03  e94981d  gl. route   +13.1     0           +0.7       0        n/a   23,078       83,656
+fls4-cts-05     e94981d  clock tree  +0.6      0           +6.8       not run  n/a   22,967       82,949
+fls4-groute-04  e94981d  gl. route   -9.6      -15         -15.5      0        n/a   23,109       84,068
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -420,3 +431,47 @@ both designs' function checks and ``--early`` runs.
   on the database of ``fls4-signoff-02`` from the checkout at commit
   8b3dd24: SIGNOFF PASS, 29 checks, goals 3 of 3 with the die at
   40,496 um2 (``fls4_04.rst``).
+
+- ``clock-base-01``: the clock report on the released databases of
+  ``signoff-09`` and ``fls4-signoff-02`` with the sign-off command's
+  parasitics and power table, the baseline of release 1.2
+  (``clock_base.rst``).
+
+- ``cts-study-01``: 22 clock tree variants on the placement of
+  ``place-14``, each stopped after the tree with placement estimates
+  (``cts_study.rst``). The tree builder alone keeps a BUFx12f branch below
+  every gate. Branches built by the flow and a trunk over the branch cells
+  alone cut the clock cells by two thirds.
+
+- ``cts-17`` and ``fls4-cts-03``: a clone of commit 1f498ac with the clock
+  tree stage of commit de4cfbb before its last change, on the placements of
+  ``place-14`` and ``fls4-place-01`` copied into its build folder. The macros' clock pins
+  went on their taps without a buffer of their own, and a staging macro's
+  25 fF pins on a BUFx2 delay stage put its clock at 681 ps at SS and hold at
+  -338 ps before repair. ``cts-17`` ended with 83,729 cells, 11,333 more
+  than the tree alone, and -4.3 ps of hold.
+
+- ``cts-18``, ``groute-18``, ``fls4-cts-04`` and ``fls4-groute-03``: the same
+  clones with the stage of commit de4cfbb, whose macros get their own
+  BUFx12f in the clock tree stage. ``cts-18`` ends with 79,000 cells
+  (``cts-16``: 79,754), 2,000 hold buffers (2,463) and registers at 309.0 ps
+  at SS on placement estimates with clock wires on M5 (the same estimate
+  gives ``cts-16`` 381.2 ps and ``signoff-09`` measured 382.8 ps). Both
+  global routes end with no overflow; ``groute-18`` has registers at
+  320.8 ps on global-route estimates, where ``groute-17`` has 396.7 ps.
+
+- ``cts-19``, ``groute-19``, ``fls4-cts-05`` and ``fls4-groute-04``: the
+  trunk of commit 8b4e51f (three levels of the flow's own in place of the
+  tree builder's five) on the same placements. ``cts-19`` has registers at
+  297.6 ps at SS on placement estimates and ``groute-19`` 307.1 ps on
+  global-route estimates. ``fls4-groute-04`` wrote its database, but its
+  script was edited while it ran and the congestion picture at its end
+  failed; its timing report stands (setup -9.6 ps, hold -15.5 ps).
+
+- ``groute-20``: ``groute-19`` with the power recovery of
+  ``runs/cts_study/recover.tcl`` put into the global route stage ahead of
+  a second hold repair. On ``groute-18``'s parasitics the recovery resized
+  1,733 cells and took 0.49 mW of about 10.6 mW of logic power for 2.7 ps
+  of setup, but after legalization and the incremental route the stage
+  ended at -17.3 ps of setup and -11.3 ps of hold, so the recovery was left
+  out of the flow.
