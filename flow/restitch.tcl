@@ -11,6 +11,8 @@ set arrival [dict create]
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
   dict set arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners ss]
 }
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrival]] / [dict size $arrival]}]
+set end_window 20e-12
 
 proc location {inst} {
   lassign [$inst getLocation] x y
@@ -128,6 +130,36 @@ foreach chain $chains {
       }
     }
   }
+
+  # chain ends near the mean arrival
+  # The first and the last flop of a chain are port registers of scan_in and
+  # scan_out, whose clocks must lie within 58.8 ps of the mean register arrival,
+  # and the latest-first walk would start at the latest branch of the chain
+  # (cts-18 put a head at 381 ps against a mean of 311 ps). Each end is taken
+  # from the flops within 20 ps of the mean, the one nearest the end it replaces.
+  set ends {}
+  foreach end [list [lindex $chain 0] [lindex $chain end]] {
+    set best ""
+    set best_key ""
+    foreach inst $order {
+      if {$inst in $ends} {
+        continue
+      }
+      set off [expr {abs([dict get $arrival [$inst getName]] - $mean_arrival)}]
+      set key [list [expr {$off > $end_window}] [expr {$off > $end_window ? $off : [distance [location $inst] [location $end]]}]]
+      if {$best eq "" || [lindex $key 0] < [lindex $best_key 0]
+          || ([lindex $key 0] == [lindex $best_key 0] && [lindex $key 1] < [lindex $best_key 1])} {
+        set best $inst
+        set best_key $key
+      }
+    }
+    lappend ends $best
+  }
+  lassign $ends first last
+  set order [concat [list $first] [lmap inst $order {expr {$inst in $ends ? [continue] : $inst}}] [list $last]]
+  puts [format "chain %d: head %s at %.1f ps, tail %s at %.1f ps, mean %.1f ps" $k [$first getName] \
+    [expr {[dict get $arrival [$first getName]] * 1e12}] [$last getName] \
+    [expr {[dict get $arrival [$last getName]] * 1e12}] [expr {$mean_arrival * 1e12}]]
 
   # stitch
   foreach inst $chain {
