@@ -101,6 +101,10 @@ groute-18    e94981d  gl. route   +5.5      0           -3.5       0        n/a 
 cts-19       e94981d  clock tree  +8.3      0           +5.1       not run  n/a   22,483       79,495
 groute-19    e94981d  gl. route   +2.5      0           -1.2       0        n/a   22,637       80,688
 groute-20    e94981d  gl. route   -17.3     -85         -11.3      0        n/a   22,473       80,693
+route-08     e94981d  det. route  +5.6      0           -6.2       0        0     not recorded not recorded
+eco-15       e94981d  ECO         +5.6      0           +5.0       n/a      0     not recorded not recorded
+signoff-10   e94981d  sign-off    +5.6      0           +5.0       n/a      0     22,621       75,114
+cts-20       e94981d  clock tree  +1.9      0           +3.1       not run  n/a   22,484       79,498
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -346,6 +350,7 @@ fls4-cts-04     e94981d  clock tree  +8.2      0           +6.2       not run  n
 fls4-groute-03  e94981d  gl. route   +13.1     0           +0.7       0        n/a   23,078       83,656
 fls4-cts-05     e94981d  clock tree  +0.6      0           +6.8       not run  n/a   22,967       82,949
 fls4-groute-04  e94981d  gl. route   -9.6      -15         -15.5      0        n/a   23,109       84,068
+fls4-cts-06     e94981d  clock tree  +0.6      0           +4.2       not run  n/a   22,966       82,941
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -475,3 +480,17 @@ both designs' function checks and ``--early`` runs.
   of setup, but after legalization and the incremental route the stage
   ended at -17.3 ps of setup and -11.3 ps of hold, so the recovery was left
   out of the flow.
+
+- ``route-08``, ``eco-15`` and ``signoff-10``: ``groute-18`` routed and
+  signed off with ``make signoff SIGNOFF_ARGS=--record`` from the saved
+  route, at 8 threads (``signoff_10.rst``). The route took 2,649 s at
+  31.7 GB with no violation, and both ECO rounds routed clean at their first
+  attempt. The sign-off failed only on port skew at SS in ``func``
+  (69.8 ps against 58.8 ps, at two scan chain heads), with standard-cell
+  power at 22.55 mW (25.80 mW in ``signoff-09``) and the register clock
+  arrival at 311.3 ps at SS.
+
+- ``cts-20`` and ``fls4-cts-06``: the clock tree stage of commit ec05273,
+  which takes each scan chain's ends from its flops within 20 ps of the
+  mean arrival, on the placements of ``place-14`` and ``fls4-place-01``.
+  Every chain end lies within 16 ps of the mean.
