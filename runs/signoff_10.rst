@@ -67,5 +67,12 @@ against ``cts-18``'s 309.0 ps). The hold repair made 7,127 hold buffers
 up to 100 ps.
 
 Every other check passed, the resized clock gates (ICGx2 to ICGx5) in the
-equivalence, gate simulation and LVS among them. The own checks ran beside
-the command; their results are in the section below.
+equivalence, gate simulation and LVS among them.
+
+The own checks did not run. ``make signoff`` starts them in a make of its
+own, which does not inherit ``-o``, and that make, finding the clone's
+earlier stage databases missing, began the detailed route again; it was
+stopped after 15 minutes, before it wrote anything, and the databases of
+``signoff-10`` are unchanged. A run that continues from a saved stage now
+dates the clone's files in stage order first, so that every stage is up to
+date.
