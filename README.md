@@ -50,6 +50,37 @@ signoff DESIGN=annaba_fls4` in the same clone, run again on the same
 database, is `fls4-signoff-03`: SIGNOFF PASS, 27 checks, with every own
 check passing beside it (`runs/fls4_03.rst`).
 
+## Release 1.2, in progress
+
+Release 1.2 recovers power from the clock tree and the cells that repair
+adds, on the same frozen RTL, outlines and testbench. The clock tree stage
+now builds the branches below the trunk itself: every register is a clock
+gate (sized ICGx1 to ICGx5) or a stand-in buffer and a leaf buffer below the
+trunk, the root buffer sits at the `clk` pin, early branches get BUFx2
+stages, and each macro gets its own clock buffer there
+(`doc/spec.rst`, section Clocking and test, review findings R21 to R26 in
+`doc/design_review.rst`). The baseline and the study are
+`runs/clock_base.rst` and `runs/cts_study.rst`.
+
+| Figure (three lanes, TT, workload) | `signoff-09` (release 1.1) | `signoff-10` |
+|---|---|---|
+| Standard-cell power (total less macros) | 25.80 mW | 22.55 mW (-12.6%) |
+| Clock network | 7.76 mW | 4.45 mW |
+| Sequential | 7.48 mW | 7.49 mW |
+| Combinational | 10.56 mW | 10.62 mW |
+| Register clock arrival at SS, mean | 382.8 ps | 311.3 ps |
+| Clock cells (tree, leaves, gates, dummy loads) | 4,119 | 1,433 at the clock tree stage |
+
+`signoff-10` was built from the placement of `place-14` with the tree
+builder still making the trunk (commit de4cfbb) and failed one check: port
+skew at SS in `func`, 69.8 ps against 58.8 ps, at two scan chain heads that
+the latest-first restitch had put on the latest branches. Commit ec05273
+takes every chain's ends from flops near the mean arrival, and commit
+8b4e51f replaces the tree builder's five-level trunk with three levels of the
+flow's own (297.6 ps at the clock tree stage against 309.0 ps). Neither
+design has yet been built and signed off from one clean checkout with the
+present flow, so release 1.1 stays the signed-off release.
+
 ## Targets and measured results
 
 Figures are from the runs named; `runs/README.rst` has the table of runs and
@@ -227,6 +258,14 @@ Closed:
   `fls4-signoff-02`.
 
 Open (the misses with a figure are rows of `signoff/pending`):
+- release 1.2: both designs built from one clean checkout each with the
+  present clock tree stage, signed off with their own checks, and released
+  with their views, port reports and integration figures; the mean clock
+  arrival at SS (311.3 ps in `signoff-10` against at most 300 ps) and the
+  own trunk's timing at four lanes (`fls4-groute-04`: -9.6 ps of setup
+  before the detailed route) are still to be shown; the repair cells
+  without a need (hold buffers with slack in both modes, buffers in series)
+  are counted but not yet removed,
 - DRC beyond the sign-off command's sample: its deck reads 82 of the
   three-lane die's 408 windows of 10 um and 87 of the four-lane die's 432,
   and the other windows are not checked by any check of the project. DRC is the command's check, so the project keeps none of its
