@@ -416,15 +416,21 @@ its first build, with the requirements and the plan of the revision alone.
      - The insertion delay is measured at every stage and judged against the
        300 ps target on the sign-off's figure. The balance step adds delay
        only up to the arrival that 35% of the registers reach.
-     - the clock reports of ``cts-18`` and ``groute-18`` and the sign-off's
-       clock arrival at SS (``signoff-10``)
+     - the sign-off's clock arrival at SS: 311.3 ps in ``signoff-10``
+       with the tree builder's trunk; ``cts-19``'s own trunk gives 297.6 ps
+       on placement estimates
    * - R23
      - An ungated port register one BUFx2 and a BUFx4f below the trunk
        arrives 64 ps before the mean at SS, past the 58.8 ps port skew limit.
      - high
      - Early branches get BUFx2 stages ahead of their branch cell, one for
-       each 25 ps that they lie more than 15 ps before the goal.
-     - port skew in both modes at SS, TT and FF (``signoff-10``)
+       each 25 ps that they lie more than 15 ps before the goal. The scan
+       chains' first and last flops, which are port registers too, are
+       taken from flops within 20 ps of the mean.
+     - port skew in both modes at SS, TT and FF: ``signoff-10`` failed it
+       late, at two chain heads 70 ps after the mean, before the chain ends
+       were chosen; ``cts-20`` and ``fls4-cts-06`` have every chain end
+       within 16 ps of the mean
    * - R24
      - Leaves of different sizes under one gate (28 registers at 50 fF on
        BUFx8 beside 14 at 21 fF on BUFx6f) differ by 27 to 39 ps at SS, which
