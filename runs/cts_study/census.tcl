@@ -1,5 +1,4 @@
 # repair cells without a need on a routed database: hold buffers with slack in both modes, buffers in series, and large cells on paths with setup slack
-# modes, buffers in series, and cells above their smallest size on paths with slack
 source flow/common.tcl
 read_db $::env(CENSUS_DB)
 read_sdc $::env(SDC_FILE)
