@@ -104,6 +104,8 @@ groute-20    e94981d  gl. route   -17.3     -85         -11.3      0        n/a 
 route-08     e94981d  det. route  +5.6      0           -6.2       0        0     not recorded not recorded
 eco-15       e94981d  ECO         +5.6      0           +5.0       n/a      0     not recorded not recorded
 signoff-10   e94981d  sign-off    +5.6      0           +5.0       n/a      0     22,621       75,114
+route-09     e94981d  det. route  +1.4      0           -4.0       0        0     not recorded not recorded
+eco-16       e94981d  ECO         +10.6     0           +5.1       n/a      0     not recorded not recorded
 cts-20       e94981d  clock tree  +1.9      0           +3.1       not run  n/a   22,484       79,498
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
@@ -351,6 +353,7 @@ fls4-groute-03  e94981d  gl. route   +13.1     0           +0.7       0        n
 fls4-cts-05     e94981d  clock tree  +0.6      0           +6.8       not run  n/a   22,967       82,949
 fls4-groute-04  e94981d  gl. route   -9.6      -15         -15.5      0        n/a   23,109       84,068
 fls4-cts-06     e94981d  clock tree  +0.6      0           +4.2       not run  n/a   22,966       82,941
+fls4-groute-05  e94981d  gl. route   +1.1      0           -4.6       0        n/a   23,113       84,109
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -494,3 +497,17 @@ both designs' function checks and ``--early`` runs.
   which takes each scan chain's ends from its flops within 20 ps of the
   mean arrival, on the placements of ``place-14`` and ``fls4-place-01``.
   Every chain end lies within 16 ps of the mean.
+
+- ``route-09`` and ``eco-16``: ``groute-19`` (the own trunk) routed in the
+  same clone as ``cts-19``, after ``eco-15`` had ended. The detailed route
+  took 1,892 s at 16.2 GB (``route-08``: 2,649 s at 31.7 GB) with no
+  violation, and the ECO rounds took 878 s and 899 s at 18.4 GB
+  (``eco-15``: 1,612 s and 1,626 s at 34.3 GB), both routing clean at their
+  first attempt. Before the sign-off run, the clone's files were dated in
+  stage order, so that the own checks' make found every stage up to date.
+
+- ``fls4-groute-05``: ``fls4-cts-06`` globally routed, with no overflow,
+  +1.1 ps of setup and -4.6 ps of hold before the detailed route.
+
+- ``census-01``: repair cells without a need on the databases of
+  ``signoff-09`` and ``signoff-10`` (``repair_census.rst``).
