@@ -106,6 +106,7 @@ eco-15       e94981d  ECO         +5.6      0           +5.0       n/a      0   
 signoff-10   e94981d  sign-off    +5.6      0           +5.0       n/a      0     22,621       75,114
 route-09     e94981d  det. route  +1.4      0           -4.0       0        0     not recorded not recorded
 eco-16       e94981d  ECO         +10.6     0           +5.1       n/a      0     not recorded not recorded
+signoff-11   e94981d  sign-off    +10.6     0           +5.1       n/a      0     22,647       75,492
 cts-20       e94981d  clock tree  +1.9      0           +3.1       not run  n/a   22,484       79,498
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
@@ -511,3 +512,8 @@ both designs' function checks and ``--early`` runs.
 
 - ``census-01``: repair cells without a need on the databases of
   ``signoff-09`` and ``signoff-10`` (``repair_census.rst``).
+
+- ``signoff-11``: the sign-off of ``eco-16`` (``signoff_11.rst``). It
+  failed only on port skew, at the heads of four scan chains (94.7 ps at SS
+  against 58.8 ps), with standard-cell power at 22.53 mW and the register
+  clock arrival at 296.0 ps at SS.
