@@ -192,27 +192,6 @@ proc root_buffer_at_pin {master} {
   puts "root buffer at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um, [llength $loads] branch cells below"
 }
 
-# the trunk's sinks cut from their branches, so that the tree builder sees them alone
-proc cut_branches {} {
-  set ::branch_nets {}
-  foreach inst [branch_cells] {
-    set output [branch_output $inst]
-    set net [$output getNet]
-    if {$net ne "NULL"} {
-      lappend ::branch_nets [list $output $net]
-      $output disconnect
-    }
-  }
-  puts "branch cells cut from their branches: [llength $::branch_nets]"
-}
-
-proc join_branches {} {
-  foreach entry $::branch_nets {
-    lassign $entry output net
-    $output connect $net
-  }
-}
-
 # mean arrival at SS of each branch's registers, in ps
 proc branch_arrivals {} {
   set arrivals [dict create]

@@ -62,24 +62,24 @@ stages, and each macro gets its own clock buffer there
 `doc/design_review.rst`). The baseline and the study are
 `runs/clock_base.rst` and `runs/cts_study.rst`.
 
-| Figure (three lanes, TT, workload) | `signoff-09` (release 1.1) | `signoff-10` |
-|---|---|---|
-| Standard-cell power (total less macros) | 25.80 mW | 22.55 mW (-12.6%) |
-| Clock network | 7.76 mW | 4.45 mW |
-| Sequential | 7.48 mW | 7.49 mW |
-| Combinational | 10.56 mW | 10.62 mW |
-| Register clock arrival at SS, mean | 382.8 ps | 311.3 ps |
-| Clock cells (tree, leaves, gates, dummy loads) | 4,119 | 1,433 at the clock tree stage |
+| Figure (three lanes, TT, workload) | `signoff-09` (release 1.1) | `signoff-10` | `signoff-11` |
+|---|---|---|---|
+| Standard-cell power (total less macros) | 25.80 mW | 22.55 mW (-12.6%) | 22.53 mW (-12.7%) |
+| Clock network | 7.76 mW | 4.45 mW | 4.43 mW |
+| Sequential | 7.48 mW | 7.49 mW | 7.49 mW |
+| Combinational | 10.56 mW | 10.62 mW | 10.61 mW |
+| Register clock arrival at SS, mean | 382.8 ps | 311.3 ps | 296.0 ps |
+| Port skew at SS in `func` (limit 58.8 ps) | 42.1 ps | 69.8 ps | 94.7 ps |
 
-`signoff-10` was built from the placement of `place-14` with the tree
-builder still making the trunk (commit de4cfbb) and failed one check: port
-skew at SS in `func`, 69.8 ps against 58.8 ps, at two scan chain heads that
-the latest-first restitch had put on the latest branches. Commit ec05273
-takes every chain's ends from flops near the mean arrival, and commit
-8b4e51f replaces the tree builder's five-level trunk with three levels of the
-flow's own (297.6 ps at the clock tree stage against 309.0 ps). Neither
-design has yet been built and signed off from one clean checkout with the
-present flow, so release 1.1 stays the signed-off release.
+`signoff-10` has the tree builder's trunk (commit de4cfbb) and
+`signoff-11` the flow's own trunk of three levels (commit 8b4e51f), both
+built from the placement of `place-14` (`runs/signoff_10.rst`,
+`runs/signoff_11.rst`). Each failed one check, port skew, at scan chain
+heads that the latest-first restitch had put on the latest branch of their
+chain; every other check passed. Commit ec05273 takes every chain's ends
+from flops within 20 ps of the mean arrival. Neither design has yet been
+built and signed off from one clean checkout with the present flow, so
+release 1.1 stays the signed-off release.
 
 ## Targets and measured results
 
@@ -260,12 +260,12 @@ Closed:
 Open (the misses with a figure are rows of `signoff/pending`):
 - release 1.2: both designs built from one clean checkout each with the
   present clock tree stage, signed off with their own checks, and released
-  with their views, port reports and integration figures; the mean clock
-  arrival at SS (311.3 ps in `signoff-10` against at most 300 ps) and the
-  own trunk's timing at four lanes (`fls4-groute-04`: -9.6 ps of setup
-  before the detailed route) are still to be shown; the repair cells
-  without a need (hold buffers with slack in both modes, buffers in series)
-  are counted but not yet removed,
+  with their views, port reports and integration figures; the four-lane
+  design has been taken to the global route only with the present flow
+  (`fls4-groute-05`: no overflow, +1.1 ps of setup and -4.6 ps of hold
+  before the detailed route); the repair cells without a need (hold
+  buffers with slack in both modes, buffers in series) are counted
+  (`runs/repair_census.rst`) but not yet removed,
 - DRC beyond the sign-off command's sample: its deck reads 82 of the
   three-lane die's 408 windows of 10 um and 87 of the four-lane die's 432,
   and the other windows are not checked by any check of the project. DRC is the command's check, so the project keeps none of its
