@@ -14,7 +14,9 @@ name, and every clock cell that a variant made takes the activity of the gate
 or root above it. That estimate is used only to rank variants: on the
 released tree it gives 21.7 mW of clock power where the sign-off finds
 7.76 mW. Variants v5 to v20 ran on earlier states of the branch procedures
-(``runs/cts_study/branches.tcl`` holds the last), as the table says.
+(``runs/cts_study/branches.tcl`` holds the last), as the table says, and
+v21 to v24 on ``flow/clock_tree.tcl`` of commit de4cfbb with the trunk of
+``runs/cts_study/trunk.tcl``.
 
 =======  ====================================  ===========  ===========  =====================  =========  ========  ==============
 Variant  Structure                             Clock cells  Dummy loads  SS mean (min-max), ps  Setup, ps  Hold, ps  Clock, mW est.
