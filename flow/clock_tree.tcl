@@ -3,6 +3,7 @@
 # buffer standing in for one) and a leaf buffer. The tree builder, left to itself,
 # gave every gate a branch of BUFx12f down to 15 sinks a leaf and matched the
 # ungated registers to those branches with delay buffers.
+
 set register_pin_cap 0.5
 set wire_cap_per_um 0.2
 set leaf_sizes {20 BUFx4f_ASAP7_75t_L 30 BUFx6f_ASAP7_75t_L 40 BUFx8_ASAP7_75t_L 1e9 BUFx12f_ASAP7_75t_L}
