@@ -447,12 +447,15 @@ its first build, with the requirements and the plan of the revision alone.
        5 ps write lag leaves the macro inputs' 50 ps hold to the hold repair.
      - medium
      - Nets below a stand-in never qualify as taps, like nets below a gate,
-       and each macro gets its own BUFx12f in the clock tree stage, which
-       the ECO stage moves along the tree. The hold at the macro inputs is
-       repaired with the rest, as in release 1.1.
-     - the layout check's macro clock windows and hold at FF in both modes
-       (``signoff-10``); ``cts-17`` without the macros' buffers had a macro
-       clock at 681 ps and -338 ps of hold before repair
+       nor do nets inside the BUFx2 delay stages ahead of either, and each
+       macro gets its own BUFx12f in the clock tree stage, which the ECO
+       stage moves along the tree. The hold at the macro inputs is repaired
+       with the rest, as in release 1.1.
+     - the layout check's macro clock windows, which ``signoff-11`` failed
+       for one staging macro tapped inside its gate's delay stages (-54.7 ps
+       at SS), and hold at FF in both modes; ``cts-17`` without the macros'
+       buffers had a macro clock at 681 ps and -338 ps of hold before
+       repair
    * - R26
      - Moving late branches one trunk stage up leaves about 30 ps either way
        and loads trunk nets that the tree builder had balanced. Scan hops

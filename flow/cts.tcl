@@ -91,10 +91,12 @@ estimate_parasitics -placement
 # earliest bank register: the next buffer up, or the input of that register's clock
 # gate. The macro then sees its clock before every one of its bank registers, so
 # hold at its inputs gains at least a stage delay while setup there has hundreds of
-# ps to spare, and the read data leaves earlier. Nets below a clock gate or below
-# the buffer that stands in for one never qualify, so no macro ends up behind a
-# gate, and one whose earliest write-side register is ungated still clocks a whole
-# branch ahead of it.
+# ps to spare, and the read data leaves earlier. Nets below a clock gate, below the
+# buffer that stands in for one, or inside the BUFx2 delay stages ahead of either
+# never qualify, so no macro ends up behind a gate or on a BUFx2 beside a distant
+# gate (signoff-11's u_staging/u_ram_hi, one delay stage up after the ECO, clocked
+# 54.7 ps after its write side at SS), and one whose earliest write-side register is
+# ungated still clocks a whole branch ahead of it.
 set register_arrival [dict create]
 dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
   dict set register_arrival [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners ss]
@@ -115,7 +117,7 @@ proc ungated_nets_above {net root} {
     set master [[$driver getMaster] getName]
     if {[string match BUF* $master]} {
       set net [[$driver findITerm A] getNet]
-      if {[string match clk_branch* [$driver getName]]} {
+      if {[string match clk_branch* [$driver getName]] || [regexp {_delay\d+$} [$driver getName]]} {
         set found {}
       }
     } elseif {[string match ICG* $master]} {

@@ -517,3 +517,7 @@ both designs' function checks and ``--early`` runs.
   failed only on port skew, at the heads of four scan chains (94.7 ps at SS
   against 58.8 ps), with standard-cell power at 22.53 mW and the register
   clock arrival at 296.0 ps at SS.
+
+- ``cts-21``: the clock tree stage of the commit after ec05273, which never
+  taps a macro inside a gate's BUFx2 delay stages, in the clone of
+  ``cts-20``. Every macro's tap is now a trunk net.

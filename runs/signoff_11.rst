@@ -56,3 +56,30 @@ Standard-cell power is 12.7% below release 1.1's and the register clock
 arrival at SS is 296.0 ps, so both targets of release 1.2 are met on this
 database, which still fails port skew and was built from a placement of
 release 1.1 rather than from a clean checkout. Every other check passed.
+
+Own checks
+----------
+
+The own checks ran beside the command. The scan flush of all eight chains
+(with the kit's models of ICGx2 to ICGx5), the four-state reset simulation,
+the view check and the abstract check at the top passed, and each failed its
+broken input. The layout check failed item 2 and passed every other item:
+
+.. code-block:: text
+
+   u_staging/u_ram_hi     ss        335.6       80     -54.7       64     -51.3
+   u_staging/u_ram_hi     ff        210.4       80     -33.3       64     -29.9
+   FAIL  every macro clock at or before its earliest write-side register and
+         at most 188 ps before its latest read data register, at ss and ff
+         {u_staging/u_ram_hi ss write side -54.7 ps} {u_staging/u_ram_hi ff write side -33.3 ps}
+   LAYOUT CHECK FAIL: items 2 failed
+
+The clock tree stage had tapped the staging macros at the input of their
+read-request gate, which sat behind two BUFx2 delay stages, and the ECO
+stage moved u_ram_hi's own buffer one stage up, to the output of the first
+delay stage: a BUFx2 at (17.2, 77.8) um driving 95 um of wire to the
+macro's buffer at (9.7, 164.2) um. On the ECO's parasitics before that wire
+was routed the macro came out 15.0 ps ahead of its write side; routed, it
+came out 54.7 ps after it. The sign-off command's own macro check passed.
+The clock tree stage now never taps a macro inside the delay stages, so its
+tap is the trunk net ahead of them (commit after ec05273).
