@@ -108,6 +108,7 @@ route-09     e94981d  det. route  +1.4      0           -4.0       0        0   
 eco-16       e94981d  ECO         +10.6     0           +5.1       n/a      0     not recorded not recorded
 signoff-11   e94981d  sign-off    +10.6     0           +5.1       n/a      0     22,647       75,492
 cts-20       e94981d  clock tree  +1.9      0           +3.1       not run  n/a   22,484       79,498
+cts-21       e94981d  clock tree  +8.3      0           +3.1       not run  n/a   22,337       77,469
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -520,4 +521,5 @@ both designs' function checks and ``--early`` runs.
 
 - ``cts-21``: the clock tree stage of the commit after ec05273, which never
   taps a macro inside a gate's BUFx2 delay stages, in the clone of
-  ``cts-20``. Every macro's tap is now a trunk net.
+  ``cts-20``. Every macro's tap is now a trunk net, and the stage ends with
+  77,469 cells, 2,029 fewer than ``cts-20``.

@@ -82,4 +82,4 @@ macro's buffer at (9.7, 164.2) um. On the ECO's parasitics before that wire
 was routed the macro came out 15.0 ps ahead of its write side; routed, it
 came out 54.7 ps after it. The sign-off command's own macro check passed.
 The clock tree stage now never taps a macro inside the delay stages, so its
-tap is the trunk net ahead of them (commit after ec05273).
+tap is the trunk net ahead of them (commit ed41bae, ``cts-21``).
