@@ -74,12 +74,16 @@ stages, and each macro gets its own clock buffer there
 `signoff-10` has the tree builder's trunk (commit de4cfbb) and
 `signoff-11` the flow's own trunk of three levels (commit 8b4e51f), both
 built from the placement of `place-14` (`runs/signoff_10.rst`,
-`runs/signoff_11.rst`). Each failed one check, port skew, at scan chain
-heads that the latest-first restitch had put on the latest branch of their
-chain; every other check passed. Commit ec05273 takes every chain's ends
-from flops within 20 ps of the mean arrival. Neither design has yet been
-built and signed off from one clean checkout with the present flow, so
-release 1.1 stays the signed-off release.
+`runs/signoff_11.rst`). Each failed one check of the sign-off command,
+port skew, at scan chain heads that the latest-first restitch had put on
+the latest branch of their chain; every other check passed. Commit ec05273
+takes every chain's ends from flops within 20 ps of the mean arrival. The
+own checks of `signoff-11` passed except the layout check's macro clock
+windows, where a staging macro tapped inside its gate's BUFx2 delay stages
+clocked 54.7 ps after its write side at SS; commit ed41bae taps macros only
+on nets outside those stages. Neither design has yet been built and signed
+off from one clean checkout with the present flow, so release 1.1 stays the
+signed-off release.
 
 ## Targets and measured results
 
