@@ -356,6 +356,7 @@ fls4-cts-05     e94981d  clock tree  +0.6      0           +6.8       not run  n
 fls4-groute-04  e94981d  gl. route   -9.6      -15         -15.5      0        n/a   23,109       84,068
 fls4-cts-06     e94981d  clock tree  +0.6      0           +4.2       not run  n/a   22,966       82,941
 fls4-groute-05  e94981d  gl. route   +1.1      0           -4.6       0        n/a   23,113       84,109
+fls4-cts-07     e94981d  clock tree  +0.6      0           +0.5       not run  n/a   22,864       81,544
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -522,4 +523,5 @@ both designs' function checks and ``--early`` runs.
 - ``cts-21``: the clock tree stage of the commit after ec05273, which never
   taps a macro inside a gate's BUFx2 delay stages, in the clone of
   ``cts-20``. Every macro's tap is now a trunk net, and the stage ends with
-  77,469 cells, 2,029 fewer than ``cts-20``.
+  77,469 cells, 2,029 fewer than ``cts-20``. ``fls4-cts-07`` is the same at
+  four lanes: every macro on a trunk net, 81,544 cells.
