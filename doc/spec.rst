@@ -680,9 +680,10 @@ register 345.7 to 429.1 ps after the pin at SS.
 
 The macros' clock pins are kept off the tree while it is built and then
 joined to it one stage above the leaf net of their earliest write-side bank
-register (address, enables and write data): at the input of that register's
-clock gate, or of the buffer that stands in for one, since nets below either
-never qualify. Each macro gets a BUFx12f of its own beside its pins, because
+register (address, enables and write data): on the trunk net that feeds
+that register's clock gate, or the buffer that stands in for one, since nets
+below either and nets inside the BUFx2 delay stages ahead of either never
+qualify. Each macro gets a BUFx12f of its own beside its pins, because
 its 25 fF clock pin would slow any branch cell. A macro thus sees its clock at
 least a branch before its write-side registers, so the data at its inputs
 meets the 50 ps hold with that branch's delay to spare, while setup at those
