@@ -109,6 +109,12 @@ eco-16       e94981d  ECO         +10.6     0           +5.1       n/a      0   
 signoff-11   e94981d  sign-off    +10.6     0           +5.1       n/a      0     22,647       75,492
 cts-20       e94981d  clock tree  +1.9      0           +3.1       not run  n/a   22,484       79,498
 cts-21       e94981d  clock tree  +8.3      0           +3.1       not run  n/a   22,337       77,469
+place-15     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,768       71,126
+cts-22       e94981d  clock tree  +8.3      0           +3.1       not run  n/a   22,337       77,469
+groute-21    e94981d  gl. route   +8.4      0           +4.9       0        n/a   22,455       78,274
+route-10     e94981d  det. route  +2.8      0           -2.2       0        0     not recorded not recorded
+eco-17       e94981d  ECO         +7.9      0           +5.0       n/a      0     not recorded not recorded
+signoff-12   e94981d  sign-off    +7.9      0           +5.0       n/a      0     22,311       73,085
 ============ ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -525,3 +531,15 @@ both designs' function checks and ``--early`` runs.
   ``cts-20``. Every macro's tap is now a trunk net, and the stage ends with
   77,469 cells, 2,029 fewer than ``cts-20``. ``fls4-cts-07`` is the same at
   four lanes: every macro on a trunk net, 81,544 cells.
+
+- ``prune-study-01``: hold buffers without a need taken out at the start
+  of ECO round 1, on ``eco-16``'s input (``prune_study.rst``): 235 fewer
+  hold buffers (3.1%) after the hold repair, left out of the flow.
+
+- ``place-15`` to ``signoff-12``: the three-lane design of release 1.2,
+  ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone of
+  commit 2b45637 from an empty build folder (``signoff_12.rst``). The placed
+  and clock tree databases are byte for byte those of ``place-14`` and
+  ``cts-21``. SIGNOFF PASS with every own check passing: standard-cell power
+  22.461 mW (12.9% below release 1.1), register clock arrival 295.5 ps at
+  SS, port skew 29.1 ps at SS in ``func``.
