@@ -407,7 +407,8 @@ its first build, with the requirements and the plan of the revision alone.
        behind a stand-in buffer sized from its load like a gate. A gate is
        never cloned, because a copy adds a latch that the RTL does not have
        and that the equivalence check would compare.
-     - the sign-off command's register clock slew at TT (``signoff-10``)
+     - the sign-off command's register clock slew at TT (``signoff-10``;
+       41.5 ps in ``signoff-12`` and 40.1 ps in ``fls4-signoff-04``)
    * - R22
      - The plan's budget of 35 ps for an ungated branch is below BUFx2's own
        delay at SS, and its register mean of about 270 ps came out at 316 to
@@ -418,7 +419,8 @@ its first build, with the requirements and the plan of the revision alone.
        only up to the arrival that 35% of the registers reach.
      - the sign-off's clock arrival at SS: 311.3 ps in ``signoff-10``
        with the tree builder's trunk; ``cts-19``'s own trunk gives 297.6 ps
-       on placement estimates
+       on placement estimates; 295.5 ps in ``signoff-12`` and 290.6 ps in
+       ``fls4-signoff-04``
    * - R23
      - An ungated port register one BUFx2 and a BUFx4f below the trunk
        arrives 64 ps before the mean at SS, past the 58.8 ps port skew limit.
@@ -430,7 +432,8 @@ its first build, with the requirements and the plan of the revision alone.
      - port skew in both modes at SS, TT and FF: ``signoff-10`` failed it
        late, at two chain heads 70 ps after the mean, before the chain ends
        were chosen; ``cts-20`` and ``fls4-cts-06`` have every chain end
-       within 16 ps of the mean
+       within 16 ps of the mean, and ``signoff-12`` and ``fls4-signoff-04``
+       pass it (29.1 ps and 30.7 ps at SS in ``func``)
    * - R24
      - Leaves of different sizes under one gate (28 registers at 50 fF on
        BUFx8 beside 14 at 21 fF on BUFx6f) differ by 27 to 39 ps at SS, which
@@ -439,7 +442,8 @@ its first build, with the requirements and the plan of the revision alone.
      - Every leaf under one gate takes the size of its largest, and a gate's
        registers are halved into parts of equal count.
      - setup at SS in ``func`` (``signoff-10``), the lane stages among its
-       worst paths
+       worst paths; +7.9 ps in ``signoff-12`` and +7.2 ps in
+       ``fls4-signoff-04``, both on the lanes' multiply stage
    * - R25
      - With an ungated write-side register, a tap one stage above its leaf
        is the stand-in's output, a BUFx2 that the macro's 25 fF pin would
@@ -455,7 +459,8 @@ its first build, with the requirements and the plan of the revision alone.
        for one staging macro tapped inside its gate's delay stages (-54.7 ps
        at SS), and hold at FF in both modes; ``cts-17`` without the macros'
        buffers had a macro clock at 681 ps and -338 ps of hold before
-       repair
+       repair; ``signoff-12`` and ``fls4-signoff-04`` meet every window (least
+       write lag +14.9 ps and +9.0 ps at FF)
    * - R26
      - Moving late branches one trunk stage up leaves about 30 ps either way
        and loads trunk nets that the tree builder had balanced. Scan hops
@@ -467,7 +472,8 @@ its first build, with the requirements and the plan of the revision alone.
        placement estimates. The chains are stitched again leaf by leaf,
        latest arrival first, and hold is repaired in both modes.
      - the clock study (``cts-study-01``), shift hold at FF (``signoff-10``)
-       and the scan flush of all eight chains
+       and the scan flush of all eight chains (passing in ``signoff-12`` and
+       ``fls4-signoff-04``)
 
 The plan's other cases were worked without a failing case: read register
 hold at FF, the gated write side at the macro inputs, on-chip variation on the

@@ -363,6 +363,12 @@ fls4-groute-04  e94981d  gl. route   -9.6      -15         -15.5      0        n
 fls4-cts-06     e94981d  clock tree  +0.6      0           +4.2       not run  n/a   22,966       82,941
 fls4-groute-05  e94981d  gl. route   +1.1      0           -4.6       0        n/a   23,113       84,109
 fls4-cts-07     e94981d  clock tree  +0.6      0           +0.5       not run  n/a   22,864       81,544
+fls4-place-02   e94981d  placement   +47.9     0           -15.6      not run  n/a   22,353       76,044
+fls4-cts-08     e94981d  clock tree  +0.6      0           +0.5       not run  n/a   22,864       81,544
+fls4-groute-06  e94981d  gl. route   +10.0     0           +2.6       0        n/a   23,005       82,633
+fls4-route-03   e94981d  det. route  +7.2      0           -4.4       0        0     not recorded not recorded
+fls4-eco-03     e94981d  ECO         +7.2      0           +5.1       n/a      0     not recorded not recorded
+fls4-signoff-04 e94981d  sign-off    +7.2      0           +5.1       n/a      0     22,857       77,373
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -543,3 +549,12 @@ both designs' function checks and ``--early`` runs.
   ``cts-21``. SIGNOFF PASS with every own check passing: standard-cell power
   22.461 mW (12.9% below release 1.1), register clock arrival 295.5 ps at
   SS, port skew 29.1 ps at SS in ``func``.
+
+- ``fls4-place-02`` to ``fls4-signoff-04``: the four-lane design of
+  release 1.2 in a clean clone of commit 2b45637 from an empty build folder
+  at 8 threads, ``make groute`` beside the three-lane build and ``make
+  signoff SIGNOFF_ARGS=--record`` after the three-lane ECO stage
+  (``fls4_05.rst``). The placed database is byte for byte that of
+  ``fls4-place-01``. SIGNOFF PASS with every own check passing:
+  standard-cell power 23.624 mW (14.5% below release 1.1), register clock
+  arrival 290.6 ps at SS, port skew 30.7 ps at SS in ``func``.
