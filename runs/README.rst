@@ -558,3 +558,10 @@ both designs' function checks and ``--early`` runs.
   ``fls4-place-01``. SIGNOFF PASS with every own check passing:
   standard-cell power 23.624 mW (14.5% below release 1.1), register clock
   arrival 290.6 ps at SS, port skew 30.7 ps at SS in ``func``.
+
+- ``release-04`` and ``fls4-release-04``: ``signoff run
+  signoff/NAME.toml --release -j 6`` on the databases of ``signoff-12`` and
+  ``fls4-signoff-04``, from the project's checkout with the locked limits
+  beside it: SIGNOFF PASS, 29 checks each, lock, goals (the four-lane die,
+  40,496 um2, among them) and record among them (``signoff_12.rst``,
+  ``fls4_05.rst``, sections Release run).

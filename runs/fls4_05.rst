@@ -181,3 +181,21 @@ at SS):
    pass  every macro clock at or before its earliest write-side register and
          at most 188 ps before its latest read data register, at ss and ff
    PASS  2 clock latency at the macros
+
+Release run
+-----------
+
+``fls4-release-04``: ``signoff run signoff/annaba_fls4.toml --release -j 6``
+on this database, from the project's checkout with the locked limits beside
+it and ``runs/signoff.csv`` holding this run's recorded figures (commit
+129cf0c; later commits during the run changed records and documents only):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   ...
+   pass  die_area_um2 40496 (at most 40497)
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS annaba_fls4: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults

@@ -181,3 +181,20 @@ windows:
 
 (five of its 18 rows; the least write lag is +14.9 ps, u_bank_p1 at FF, and
 the largest read lag +95.4 ps, u_bank_p0 at SS).
+
+Release run
+-----------
+
+``release-04``: ``signoff run signoff/annaba_fls.toml --release -j 6`` on
+this database, from the project's checkout with the locked limits beside it
+and ``runs/signoff.csv`` holding this run's recorded figures (commit
+5e3cb2e; later commits during the run changed records and documents only):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   ...
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS annaba_fls: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults

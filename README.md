@@ -9,113 +9,142 @@ FP32 fused multiply-add lanes, returns the state increment on a second
 is one flat ASAP7 block at 850 MHz with nine SRAM macros, built as two
 designs from the same frozen RTL: `annaba_fls` at three lanes and the
 derivative `annaba_fls4` at four lanes, which gives the requirements'
-four-lane throughput. Both are signed off in release 1.1.
+four-lane throughput. Both are signed off in release 1.2.
 
-![routed layout](runs/routed.png)
+![routed layout](runs/signoff_12_routed.png)
 
-The picture is the final database of run `signoff-09` at three lanes: the
+The picture is the final database of run `signoff-12` at three lanes: the
 seven 256 x 128 banks along the north edge, the staging pair in the
 north-west corner, and the slice band south of the macros, where the row
 buffer's four entry positions alternate with the three lanes. The four-lane
-final database is `runs/fls4_routed.png`.
+final database of `fls4-signoff-04` is `runs/fls4_signoff_04_routed.png`.
 
-**Status of `annaba_fls`: SIGNOFF PASS in `signoff-09`, from a clean
-checkout; release 1.1 (commit 17f5849).** The RTL is frozen at commit e94981d. `signoff-09`
-is `make signoff` in a clean clone of commit 5a06820, built from an empty
-build folder up to placement at 4 threads (`place-14`) and from there at 8
-threads (`cts-16`, `groute-17`, `route-07`, `eco-14`), with the flow of the
-present commits: the scan stitch removes the tie cells that fed the scan
-outputs' buffers, the clock tree stage moves registers off branch nets, and
-the ECO stage routes again, before each detailed route, the nets whose wires
-end on a pin at a gcell line, which caused the DRT-1231 stops. It passes 27
-checks, setup, hold, clock slew and port skew in both modes at every corner
-among them, and every own check beside it (`runs/signoff_09.rst`). The
+**Status of `annaba_fls`: SIGNOFF PASS in `signoff-12`, built straight
+through from a clean checkout of commit 2b45637; release 1.2.** The RTL is
+frozen at commit e94981d. `signoff-12` is `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=8` in a clean clone of commit 2b45637 with
+an empty build folder, from synthesis to the sign-off command with every own
+check beside it (`place-15`, `cts-22`, `groute-21`, `route-10`, `eco-17`).
+It passes 27 checks, setup, hold, clock slew and port skew in both modes at
+every corner among them, and every own check (`runs/signoff_12.rst`). The
 release run on its database passes 29 checks, lock, goals and record among
-them. Releases 1.0 and 1.0.1 shipped `signoff-08`'s database, built with the
-flow of commit 959c5da.
+them.
 
-**Status of `annaba_fls4`: SIGNOFF PASS in `fls4-signoff-03`, from a clean
-checkout; release 1.1 (commit 17f5849).** `fls4-signoff-02` is `make
-signoff DESIGN=annaba_fls4` in a clean clone of commit b6db8bf, built from
-an empty build folder at 8 threads up to the global route, rebuilt from the
-clock tree at commit 5a06820, whose clock tree stage moves registers off
-branch nets, and continued from the saved global route (`fls4-cts-02` to
-`fls4-eco-02`). Every check of the sign-off command passed on its figures,
-the register clock slew at TT among them (39.5 ps), and so did every own
-check. The run failed only on the pending row of `fls4-signoff-01`'s clock
-slew miss, under which nothing failed any more. With that row removed, the
-release run on the same database, `signoff run signoff/annaba_fls4.toml
---release`, passed 29 checks, lock, goals and record among them, and `make
-signoff DESIGN=annaba_fls4` in the same clone, run again on the same
-database, is `fls4-signoff-03`: SIGNOFF PASS, 27 checks, with every own
-check passing beside it (`runs/fls4_03.rst`).
+**Status of `annaba_fls4`: SIGNOFF PASS in `fls4-signoff-04`, built from a
+clean checkout of the same commit; release 1.2.** In a second clean clone of
+commit 2b45637 with an empty build folder at 8 threads, `make groute
+DESIGN=annaba_fls4` ran beside the three-lane build, and `make signoff
+DESIGN=annaba_fls4 SIGNOFF_ARGS=--record` went on from the saved global
+route once the three-lane ECO stage had ended, so that the two designs'
+detailed routes and ECO stages never ran side by side (`fls4-place-02` to
+`fls4-eco-03`). It passes 27 checks and every own check
+(`runs/fls4_05.rst`), and the release run on its database passes 29 checks.
 
-## Release 1.2, in progress
+## Release 1.2
 
-Release 1.2 recovers power from the clock tree and the cells that repair
-adds, on the same frozen RTL, outlines and testbench. The clock tree stage
-now builds the branches below the trunk itself: every register is a clock
-gate (sized ICGx1 to ICGx5) or a stand-in buffer and a leaf buffer below the
-trunk, the root buffer sits at the `clk` pin, early branches get BUFx2
-stages, and each macro gets its own clock buffer there
-(`doc/spec.rst`, section Clocking and test, review findings R21 to R26 in
-`doc/design_review.rst`). The baseline and the study are
-`runs/clock_base.rst` and `runs/cts_study.rst`.
+Release 1.2 is the commit that added this section. It
+recovers power from the clock network of both designs on the same frozen RTL,
+testbench, cases, constraints, outlines, macro row, pins, power grid, scan
+chain count and reserved M7 tracks as release 1.1. Its stages are those of
+commit 2b45637, on which both designs were built and signed off; the commits
+after it up to release 1.2 change records, documents, `runs/signoff.csv` and
+the wording of `signoff/pending` only.
 
-| Figure (three lanes, TT, workload) | `signoff-09` (release 1.1) | `signoff-10` | `signoff-11` |
-|---|---|---|---|
-| Standard-cell power (total less macros) | 25.80 mW | 22.55 mW (-12.6%) | 22.53 mW (-12.7%) |
-| Clock network | 7.76 mW | 4.45 mW | 4.43 mW |
-| Sequential | 7.48 mW | 7.49 mW | 7.49 mW |
-| Combinational | 10.56 mW | 10.62 mW | 10.61 mW |
-| Register clock arrival at SS, mean | 382.8 ps | 311.3 ps | 296.0 ps |
-| Port skew at SS in `func` (limit 58.8 ps) | 42.1 ps | 69.8 ps | 94.7 ps |
+| Design | Sign-off run (`make signoff` in a clean clone of 2b45637) | Release run on its database |
+|---|---|---|
+| `annaba_fls`, three lanes | `signoff-12`: SIGNOFF PASS, 27 checks, own checks passing | `release-04`: SIGNOFF PASS, 29 checks |
+| `annaba_fls4`, four lanes | `fls4-signoff-04`: SIGNOFF PASS, 27 checks, own checks passing | `fls4-release-04`: SIGNOFF PASS, 29 checks |
 
-`signoff-10` has the tree builder's trunk (commit de4cfbb) and
-`signoff-11` the flow's own trunk of three levels (commit 8b4e51f), both
-built from the placement of `place-14` (`runs/signoff_10.rst`,
-`runs/signoff_11.rst`). Each failed one check of the sign-off command,
-port skew, at scan chain heads that the latest-first restitch had put on
-the latest branch of their chain; every other check passed. Commit ec05273
-takes every chain's ends from flops within 20 ps of the mean arrival. The
-own checks of `signoff-11` passed except the layout check's macro clock
-windows, where a staging macro tapped inside its gate's BUFx2 delay stages
-clocked 54.7 ps after its write side at SS; commit ed41bae taps macros only
-on nets outside those stages. Neither design has yet been built and signed
-off from one clean checkout with the present flow, so release 1.1 stays the
-signed-off release.
+Each release run is `signoff run signoff/NAME.toml --release -j 6` from the
+project's checkout with the locked limits beside it and
+`runs/signoff.csv` holding the sign-off run's recorded figures. The one row
+of `signoff/pending`, the placed cell count, now cites `signoff-12` and
+`fls4-signoff-04`; `signoff run --only lock` passes for both designs with
+that wording.
+
+Power and clock against release 1.1 (TT, workload; the sign-off command's
+figures, and `make clock-report` for the clock cells):
+
+| Figure | `signoff-09` (1.1) | `signoff-12` (1.2) | `fls4-signoff-02` (1.1) | `fls4-signoff-04` (1.2) |
+|---|---|---|---|---|
+| Clock network | 7.762 mW | 4.402 mW | 9.052 mW | 5.049 mW |
+| Sequential | 7.479 mW | 7.498 mW | 8.309 mW | 8.335 mW |
+| Combinational | 10.558 mW | 10.561 mW | 10.276 mW | 10.241 mW |
+| Standard cells (total less macros) | 25.798 mW | 22.461 mW (-12.9%) | 27.636 mW | 23.624 mW (-14.5%) |
+| Target, 10% below release 1.1 | | at most 23.218 mW, met | | at most 24.872 mW, met |
+| Macros (assumed figures) | 50.433 mW | 50.431 mW | 50.415 mW | 50.414 mW |
+| Block | 76.231 mW | 72.892 mW | 78.051 mW | 74.038 mW |
+| Register clock arrival at SS, mean (target at most 300 ps) | 382.8 ps | 295.5 ps, met | 382.3 ps | 290.6 ps, met |
+| Clock cells, clock gates among them | 4,119 | 1,412 | 4,164 | 1,475 |
+| Clock wire, routed | 61,271 um | 44,352 um | 58,875 um | 44,324 um |
+| Placed cells | 76,228 | 73,085 | 81,191 | 77,373 |
+
+Against release 1.1 it changes the following.
+
+- The clock tree stage builds the branches below the trunk itself: every
+  register is below a clock gate (sized ICGx1 to ICGx5) or a stand-in buffer
+  and one leaf buffer, sized from its load; the root buffer sits at the
+  `clk` pin; a trunk of three levels of the flow's own (BUFx8 to BUFx24)
+  feeds the branches; early branches get BUFx2 delay stages; each macro gets
+  its own clock buffer on a trunk net; and the scan chains' first and last
+  flops are taken from flops within 20 ps of the mean arrival
+  (`doc/spec.rst`, section Clocking and test; review findings R21 to R26 in
+  `doc/design_review.rst`). The tree builder's dummy loads, its BUFx12f
+  levels and its chains of delay buffers are gone.
+- The baseline, the study and the attempts that decided the structure are
+  `runs/clock_base.rst`, `runs/cts_study.rst`, `runs/signoff_10.rst` (the
+  tree builder's trunk: power met, 311.3 ps of arrival, port skew failed at
+  two scan chain heads) and `runs/signoff_11.rst` (the own trunk: both
+  targets met, port skew failed at four chain heads, and the layout check's
+  macro clock window failed at one staging macro); commits ec05273 and
+  ed41bae fixed those two misses, and `signoff-12` and `fls4-signoff-04`
+  pass both.
+- The cells that repair adds without a need are counted, not removed: the
+  hold buffers with slack in both modes, the buffers in series and the
+  cells sized up on paths with slack (`runs/repair_census.rst`); taking
+  hold buffers out at the ECO stage gave 3.1% fewer of them and is left out
+  (`runs/prune_study.rst`). SLVT stays at 0.16% and 0.12% of the cells.
+- `make clock-report` writes the clock network by level, the insertion
+  delay by group at SS, TT and FF and the cells added after synthesis by
+  kind (`flow/clock_report.tcl`).
+
+Release 1.1 is commit 17f5849 and is built from a checkout of that commit;
+it was not rebuilt for release 1.2.
 
 ## Targets and measured results
 
 Figures are from the runs named; `runs/README.rst` has the table of runs and
-the commit of each. Three-lane figures are from `signoff-09` and four-lane
-figures from `fls4-synth-01` to `fls4-signoff-02`, all with RTL e94981d and
-the stages of commit 5a06820, which release 1.1 keeps unchanged.
+the commit of each. Three-lane figures are from `signoff-12` and four-lane
+figures from `fls4-signoff-04`, both built from commit 2b45637 with RTL
+e94981d.
 
 | Target | Limit | `annaba_fls`, three lanes | Run | `annaba_fls4`, four lanes | Run |
 |---|---|---|---|---|---|
-| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +5.8 ps (+281.4 ps at TT, +356.5 ps at FF) | signoff-09 | +11.2 ps (+279.8 ps at TT, +345.9 ps at FF) | fls4-signoff-02 |
-| Setup, `shift` | 10 ns | met (+3.59 ns at SS) | signoff-09 | met (+3.27 ns at SS) | fls4-signoff-02 |
-| Hold, SS, TT and FF | slack 0 | +10.5 ps at SS, +8.4 ps at TT, +5.0 ps at FF, the same in both modes | signoff-09 | +10.8 ps at SS, +10.0 ps at TT, +5.0 ps at FF, the same in both modes | fls4-signoff-02 |
-| Port register skew, `func` | 5% of the period (58.8 ps) | 42.1 ps at SS, 27.9 ps at TT, 22.4 ps at FF | signoff-09 | 43.6 ps at SS, 32.9 ps at TT, 27.4 ps at FF | fls4-signoff-02 |
-| Clock slew at TT | 60 ps | 42.4 ps, 0 of 15,229 register clock pins over | signoff-09 | 39.5 ps, 0 of 15,405 register clock pins over | fls4-signoff-02 |
-| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-09 | met at SS, TT and FF | fls4-signoff-02 |
-| DRC | no rule beyond a stock block's | the sign-off command's deck: 0 markers beyond stock in the 82 of 408 windows that it reads, 45,896 markers in 15 stock rules; the other 326 windows not checked | signoff-09 | the sign-off command's deck: 0 markers beyond stock in the 87 of 432 windows that it reads, 47,012 markers in 16 stock rules; the other 345 windows not checked | fls4-signoff-02 |
-| LVS, routing | clean | clean | signoff-09 | clean | fls4-signoff-02 |
-| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-09 | passed | fls4-signoff-02 |
-| Static IR drop | 3% per rail | 0.959% (VDD), 0.901% (VSS) | signoff-09 | 0.889% (VDD), 0.940% (VSS) | fls4-signoff-02 |
-| Power, TT, workload | estimate | 76.2 mW | signoff-09 | 78.1 mW | fls4-signoff-02 |
-| Solve, full window | 28,000 cycles at four lanes (37,333 at three) | 32,604 | signoff-09, model-02 | 24,927 | fls4-signoff-02 |
-| Marginalization | 12,000 cycles at four lanes (16,000 at three) | 14,554 | signoff-09, model-02 | 11,000 | fls4-signoff-02 |
-| Placed cells | about 52,000 | 76,228 (66,776 synthesized) | signoff-09, synth-05 | 81,191 (72,218 synthesized) | fls4-signoff-02, fls4-synth-01 |
+| Setup, SS 0.63 V 100 C, `func` | 1176 ps, slack 0 | +7.9 ps (+340.5 ps at TT, +435.5 ps at FF) | signoff-12 | +7.2 ps (+333.6 ps at TT, +416.2 ps at FF) | fls4-signoff-04 |
+| Setup, `shift` | 10 ns | met (+3.64 ns at SS) | signoff-12 | met (+3.28 ns at SS) | fls4-signoff-04 |
+| Hold, SS, TT and FF | slack 0 | +16.5 ps at SS, +10.8 ps at TT, +5.0 ps at FF, the same in both modes | signoff-12 | +21.0 ps at SS, +12.5 ps at TT, +5.1 ps at FF, the same in both modes | fls4-signoff-04 |
+| Port register skew, `func` | 5% of the period (58.8 ps) | 29.1 ps at SS, 17.7 ps at TT, 14.6 ps at FF | signoff-12 | 30.7 ps at SS, 20.7 ps at TT, 17.5 ps at FF | fls4-signoff-04 |
+| Clock slew at TT | 60 ps | 41.5 ps, 0 of 15,229 register clock pins over | signoff-12 | 40.1 ps, 0 of 15,405 register clock pins over | fls4-signoff-04 |
+| Register clock arrival at SS, mean | at most 300 ps (release 1.2) | 295.5 ps | signoff-12 | 290.6 ps | fls4-signoff-04 |
+| Macro clock windows at SS and FF | write side at or after the macro, read data within 188 ps | met, least write lag +14.9 ps, largest read lag +95.4 ps (layout check item 2) | signoff-12 | met, least write lag +9.0 ps, largest read lag +84.9 ps | fls4-signoff-04 |
+| Slew and capacitance | Liberty's limits | met at SS, TT and FF | signoff-12 | met at SS, TT and FF | fls4-signoff-04 |
+| DRC | no rule beyond a stock block's | the sign-off command's deck: 0 markers beyond stock in the 82 of 408 windows that it reads, 43,418 markers in 15 stock rules; the other 326 windows not checked | signoff-12 | the sign-off command's deck: 0 markers beyond stock in the 87 of 432 windows that it reads, 45,613 markers in 15 stock rules; the other 345 windows not checked | fls4-signoff-04 |
+| LVS, routing | clean | clean | signoff-12 | clean | fls4-signoff-04 |
+| Equivalence, RTL comparison, gate simulation | proved, passing | passed | signoff-12 | passed | fls4-signoff-04 |
+| Static IR drop | 3% per rail | 0.960% (VDD), 0.901% (VSS) | signoff-12 | 0.889% (VDD), 0.940% (VSS) | fls4-signoff-04 |
+| Standard-cell power, TT, workload | 10% below release 1.1 (release 1.2) | 22.461 mW, 12.9% below 25.798 mW | signoff-12 | 23.624 mW, 14.5% below 27.636 mW | fls4-signoff-04 |
+| Power, TT, workload | estimate | 72.9 mW | signoff-12 | 74.0 mW | fls4-signoff-04 |
+| Solve, full window | 28,000 cycles at four lanes (37,333 at three) | 32,604 | signoff-12, model-02 | 24,927 | fls4-signoff-04 |
+| Marginalization | 12,000 cycles at four lanes (16,000 at three) | 14,554 | signoff-12, model-02 | 11,000 | fls4-signoff-04 |
+| Placed cells | about 52,000 | 73,085 (66,776 synthesized) | signoff-12, synth-05 | 77,373 (72,218 synthesized) | fls4-signoff-04, fls4-synth-01 |
 | Starting utilization | 52% | 52.0% (synth-03), 51.81% with the present synthesis | synth-03, synth-05 | 52.00% | fls4-synth-01 |
-| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-09 | die 237.696 x 170.370 um, core 235.494 x 168.210 um (1.4000) | fls4-synth-01 |
-| Global route overflow | 0 before detailed routing | 0 | groute-17 | 0 | fls4-groute-02 |
-| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-09 | 8 chains of 1,925 or 1,926 flops (15,405) | fls4-signoff-02 |
-| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-09 | all 7,876 within (0 um), layout check item 4 | fls4-signoff-02 |
-| SLVT share | at most 25% | 151 cells, 0.20% | signoff-09 | 117 cells, 0.14% | fls4-signoff-02 |
-| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-09 | 93.3% and 95.0% | fls4-signoff-02 |
-| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-09 | 99.1% lines, 98.3% branches | fls4-signoff-02 |
+| Outline | 1.4:1 | die 234.816 x 168.210 um, core 232.470 x 166.050 um (1.4000) | signoff-12 | die 237.696 x 170.370 um, core 235.494 x 168.210 um (1.4000) | fls4-signoff-04 |
+| Global route overflow | 0 before detailed routing | 0 | groute-21 | 0 | fls4-groute-06 |
+| Scan chains | 8, within 5% | 8 chains of 1,903 or 1,904 flops (15,229) | signoff-12 | 8 chains of 1,925 or 1,926 flops (15,405) | fls4-signoff-04 |
+| Slice registers from their sites | 2 um after routing | all 7,682 within (0 um), layout check item 4 | signoff-12 | all 7,876 within (0 um), layout check item 4 | fls4-signoff-04 |
+| SLVT share | at most 25% | 117 cells, 0.16% | signoff-12 | 92 cells, 0.12% | fls4-signoff-04 |
+| Mutants | 85% and 70% | 93.3% and 90.0% | signoff-12 | 93.3% and 95.0% | fls4-signoff-04 |
+| Coverage | 90% lines and branches | 99.1% lines, 98.4% branches | signoff-12 | 99.1% lines, 98.3% branches | fls4-signoff-04 |
 
 ## Release 1.1
 
@@ -204,7 +233,7 @@ of `signoff/pending` only.
 
 Closed:
 - specification (`doc/spec.rst`), interface (`doc/interface.rst`), review
-  table with findings R1 to R20 (`doc/design_review.rst`), hand-off views
+  table with findings R1 to R26 (`doc/design_review.rst`), hand-off views
   (`doc/handoff.rst`) and integration notes (`doc/integration.rst`),
 - bit-exact reference model and schedule model at three and four lanes
   (`model/`), and the cases that it writes at three lanes (`tests/cases/`)
@@ -226,19 +255,22 @@ Closed:
   from their registers (`runs/eco_05.rst`); its DRT-1231 stops came from
   wires that ended on a router region's edge on a pin whose access points
   lay across it, and such nets are now routed again before each detailed
-  route (commit b6db8bf; every round of `fls4-eco-01`, `fls4-eco-02` and
-  `eco-14` routed clean at its first attempt),
-- sign-off of the three-lane design: SIGNOFF PASS in `signoff-09`, `make
-  signoff` from a clean checkout with the present flow, with setup, hold,
-  clock slew, port skew, slew and capacitance met in `func` and `shift` at
-  SS, TT and FF; `signoff run --release` on its database: SIGNOFF PASS, 29
-  checks, lock, goals and record among them,
-- sign-off of the four-lane design: SIGNOFF PASS in `fls4-signoff-03`,
-  `make signoff DESIGN=annaba_fls4` from a clean checkout, on the database
-  of `fls4-signoff-02`, which had passed every check on its figures and
-  failed only on the stale pending row of the clock slew; `signoff run
-  --release` on that database: SIGNOFF PASS, 29 checks, lock, goals and
-  record among them,
+  route (commit b6db8bf; every ECO round of `eco-17` and `fls4-eco-03`
+  routed clean at its first attempt),
+- the clock tree stage of release 1.2 (`flow/clock_tree.tcl`,
+  `flow/cts.tcl`): standard-cell power 12.9% and 14.5% below release 1.1 and
+  the mean register clock arrival at 295.5 ps and 290.6 ps at SS, both
+  targets met, with the macro clock windows met at SS and FF,
+- sign-off of the three-lane design: SIGNOFF PASS in `signoff-12`, `make
+  signoff` straight through from a clean checkout of commit 2b45637, with
+  setup, hold, clock slew, port skew, slew and capacitance met in `func` and
+  `shift` at SS, TT and FF; `signoff run --release` on its database:
+  SIGNOFF PASS, 29 checks, lock, goals and record among them (`release-04`),
+- sign-off of the four-lane design: SIGNOFF PASS in `fls4-signoff-04`, `make
+  groute` and then `make signoff DESIGN=annaba_fls4` in a clean checkout of
+  the same commit; `signoff run --release` on its database: SIGNOFF PASS,
+  29 checks, lock, goals (the die, 40,496 um2, among them) and record among
+  them (`fls4-release-04`),
 - repeatable builds: the scan chain step deleted nets in an order that
   followed memory addresses, so two clean builds of one commit diverged from
   mirroring on; since commit 75f1f55 a build's global, placed and clock tree
@@ -248,28 +280,28 @@ Closed:
   floorplan check (`flow/check_floorplan.tcl`), the layout check
   (`flow/check_layout.tcl`), the view check (`flow/check_views.tcl`), the
   abstract check at the top (`flow/top_shell.tcl`, `make top-shell`); every
-  one of them takes `DESIGN`, and on the databases of `signoff-09` and
-  `fls4-signoff-02` the scan flush, the reset simulation, the layout check
+  one of them takes `DESIGN`, and on the databases of `signoff-12` and
+  `fls4-signoff-04` the scan flush, the reset simulation, the layout check
   (every item, the macro clocks included), the view check and the abstract
   check at the top pass, and each fails on its broken input
-  (`runs/signoff_09.rst`, `runs/fls4_02.rst`, `runs/fls4_03.rst`),
+  (`runs/signoff_12.rst`, `runs/fls4_05.rst`),
 - the four-lane die as a goal of the derivative's locked limits
   (`die_area_um2` at most 40,497 um2): the release run on the database of
   `fls4-signoff-02` with the limits copied again passes it, 40,496 um2
-  (`fls4-release-03`, `runs/fls4_04.rst`),
+  (`fls4-release-03`, `runs/fls4_04.rst`), and so does the release run of
+  release 1.2 (`fls4-release-04`),
 - the port report of the integration notes (`make port-report`), whose
-  figures in `doc/integration.rst` are those of `signoff-09` and
-  `fls4-signoff-02`.
+  figures in `doc/integration.rst` are those of `signoff-12` and
+  `fls4-signoff-04`, and the hand-off views of both (`make views`, with the
+  view check passing).
 
 Open (the misses with a figure are rows of `signoff/pending`):
-- release 1.2: both designs built from one clean checkout each with the
-  present clock tree stage, signed off with their own checks, and released
-  with their views, port reports and integration figures; the four-lane
-  design has been taken to the global route only with the present flow
-  (`fls4-groute-05`: no overflow, +1.1 ps of setup and -4.6 ps of hold
-  before the detailed route); the repair cells without a need (hold
-  buffers with slack in both modes, buffers in series) are counted
-  (`runs/repair_census.rst`) but not yet removed,
+- the repair cells that the flow adds without a need are counted, not
+  removed: hold buffers on paths that keep their hold margin without them
+  (2,786 of `signoff-10`'s 7,127 with 30 ps in both modes), buffers in
+  series and cells sized up on paths with slack (`runs/repair_census.rst`);
+  taken out at the ECO stage, the hold buffers fell by 3.1% only, not routed
+  (`runs/prune_study.rst`),
 - DRC beyond the sign-off command's sample: its deck reads 82 of the
   three-lane die's 408 windows of 10 um and 87 of the four-lane die's 432,
   and the other windows are not checked by any check of the project. DRC is the command's check, so the project keeps none of its
@@ -278,7 +310,7 @@ Open (the misses with a figure are rows of `signoff/pending`):
   markers beyond its stock blocks in one rule, V7.M8.AUX.2, at the power
   grid's M7 to M8 vias; the command counts that rule among stock blocks'
   rules (`runs/signoff_06.rst`),
-- the area: 76,228 placed cells at three lanes and 81,191 at four against
+- the area: 73,085 placed cells at three lanes and 77,373 at four against
   about 52,000 (`runs/synth_03.rst`, `runs/fls4_01.rst`),
 - five surviving mutants, shown unreachable by probes but not proved
   (`runs/bench_02.rst`).
@@ -322,7 +354,8 @@ flow through the slice stage with `signoff run --early` on that database.
 `annaba_fls4` (four lanes), each with its own build folder, so that
 `make signoff DESIGN=annaba_fls4` builds and signs off the derivative and
 resumes from its saved stages. The two designs' detailed routes and ECO
-stages take up to 34 GB each at 8 threads and must not run side by side.
+stages take up to 19 GB each at 8 threads (`route-10`, `fls4-eco-03`) and
+are not run side by side.
 
 Outside CI, `make final` builds the level stage by stage into
 `build/annaba_fls/` up to the final database and GDS, `make views` writes the
