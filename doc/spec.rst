@@ -676,7 +676,10 @@ the registers reach gets BUFx2 stages ahead of its branch cell, one for each
 25 ps or part of it. No other delay is added. In release 1.1 the tree builder
 gave each gate a branch of BUFx12f down to 15 registers a leaf and matched the
 ungated registers to those branches with delay buffers, which put every
-register 345.7 to 429.1 ps after the pin at SS.
+register 345.7 to 429.1 ps after the pin at SS. The structure above puts
+them 252.7 to 391.2 ps after the pin at SS, 295.5 ps on average, at three
+lanes (signoff-12), and 248.8 to 356.1 ps, 290.6 ps on average, at four
+(fls4-signoff-04).
 
 The macros' clock pins are kept off the tree while it is built and then
 joined to it one stage above the leaf net of their earliest write-side bank
