@@ -42,7 +42,9 @@ detailed routes and ECO stages never ran side by side (`fls4-place-02` to
 
 ## Release 1.2
 
-Release 1.2 is the commit that added this section. It
+Release 1.2 is commit 912baa3. This section came with commit c3ccde9, and
+912baa3 adds the resulting insertion delay to the specification's clocking
+section; the commit that put this hash here changes the README only. It
 recovers power from the clock network of both designs on the same frozen RTL,
 testbench, cases, constraints, outlines, macro row, pins, power grid, scan
 chain count and reserved M7 tracks as release 1.1. Its stages are those of
