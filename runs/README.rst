@@ -7,115 +7,115 @@ clock tree is with ideal clocks and is not repaired yet. Cell counts include
 taps and buffers from placement on. A record of each run that decided
 something follows the table.
 
-============ ======== =========== ========= =========== ========== ======== ===== ============ ========
-Run          RTL      Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow DRC   Area (um2)   Cells
-============ ======== =========== ========= =========== ========== ======== ===== ============ ========
-model-01     none     model       n/a       n/a         n/a        n/a      n/a   n/a          n/a
-bench-01     4511357  RTL bench   n/a       n/a         n/a        n/a      n/a   n/a          n/a
-synth-01     e5146f3  synthesis   n/a       n/a         n/a        n/a      n/a   10,130       72,177
-place-01     e5146f3  placement   -261.3    -728,069    -14.8      not run  n/a   not recorded not recorded
-place-02     e5146f3  placement   +6.6      0           -14.7      not run  n/a   22,432       76,710
-synth-02     e5146f3  synthesis   n/a       n/a         n/a        n/a      n/a   10,521       74,588
-place-03     e5146f3  placement   +1.4      0           -14.8      0 (est.) n/a   22,936       79,342
-cts-01       e5146f3  clock tree  -29.6     -71         +5.1       not run  n/a   not recorded 93,620
-cts-02       e5146f3  clock tree  -31.0     -99         -24.2      not run  n/a   not recorded 86,482
-cts-03       e5146f3  clock tree  -15.5     -58         -1.9       not run  n/a   24,004       86,562
-groute-01    e5146f3  gl. route   stopped   stopped     stopped    no end   n/a   24,004       86,562
-groute-02    e5146f3  gl. route   -674.4    -1,022,606  -294.8     191      n/a   not recorded not recorded
-groute-03    e5146f3  gl. route   -200.4    -114,911    -206.1     285      n/a   24,089       86,991
-route-01     e5146f3  det. route  not timed not timed   not timed  285      0     24,089       86,991
-signoff-01   e5146f3  sign-off    -159.5    -97,160     -166.0     n/a      12    24,089       86,991
-eco-01       e5146f3  ECO         stopped   stopped     -108.1     n/a      4.4 M not recorded not recorded
-model-02     none     model       n/a       n/a         n/a        n/a      n/a   n/a          n/a
-bench-02     62c3db9  RTL bench   n/a       n/a         n/a        n/a      n/a   n/a          n/a
-synth-03     62c3db9  synthesis   n/a       n/a         n/a        n/a      n/a   9,679        67,269
-place-04     62c3db9  placement   -0.6      -0.6        -15.7      0 (est.) n/a   21,821       71,346
-groute-04    62c3db9  gl. route   -59.6     -1,230      -14.6      0        n/a   21,821       71,346
-synth-04     e94981d  synthesis   n/a       n/a         n/a        n/a      n/a   9,676        67,254
-place-05     e94981d  placement   -2.3      -5.1        -16.0      0 (est.) n/a   21,818       71,342
-groute-05    e94981d  gl. route   -53.2     -3,404      -14.4      0        n/a   21,818       71,342
-place-06     e94981d  placement   +45.5     0           -16.0      0 (est.) n/a   21,819       71,350
-groute-06    e94981d  gl. route   +12.1     0           -14.4      0        n/a   21,819       71,350
-synth-05     e94981d  synthesis   n/a       n/a         n/a        n/a      n/a   9,608        66,776
-place-07     e94981d  placement   +48.2     0           -16.2      0 (est.) n/a   21,748       70,848
-cts-05       e94981d  clock tree  +4.8      0           -5.3       not run  n/a   22,939       79,398
-groute-07    e94981d  gl. route   -35.2     -146        -9.1       0        n/a   23,105       81,228
-route-02     e94981d  det. route  not timed not timed   not timed  0        0     not recorded not recorded
-signoff-02   e94981d  sign-off    -17.4     -29         -58.8      n/a      2     22,951       75,920
-place-08     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,750       70,857
-cts-06       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   22,954       79,521
-groute-08    e94981d  gl. route   -14.0     -21         -42.6      0        n/a   23,210       81,936
-cts-07       e94981d  clock tree  +2.9      0           +1.5       not run  n/a   22,973       79,626
-groute-09    e94981d  gl. route   -201.4    -8,763      -26.2      0        n/a   23,323       83,293
-cts-08       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   22,954       79,521
-groute-10    e94981d  gl. route   -6.6      -8          -27.7      0        n/a   23,220       82,061
-route-03     e94981d  det. route  not timed not timed   not timed  0        0     not recorded 82,061
+============ ======== =========== ========= =========== ========== ======== ====== ============ ========
+Run          RTL      Stage       WNS (ps)  TNS (ps)    Hold (ps)  Overflow DRC    Area (um2)   Cells
+============ ======== =========== ========= =========== ========== ======== ====== ============ ========
+model-01     none     model       n/a       n/a         n/a        n/a      n/a    n/a          n/a
+bench-01     4511357  RTL bench   n/a       n/a         n/a        n/a      n/a    n/a          n/a
+synth-01     e5146f3  synthesis   n/a       n/a         n/a        n/a      n/a    10,130       72,177
+place-01     e5146f3  placement   -261.3    -728,069    -14.8      not run  n/a    not recorded not recorded
+place-02     e5146f3  placement   +6.6      0           -14.7      not run  n/a    22,432       76,710
+synth-02     e5146f3  synthesis   n/a       n/a         n/a        n/a      n/a    10,521       74,588
+place-03     e5146f3  placement   +1.4      0           -14.8      0 (est.) n/a    22,936       79,342
+cts-01       e5146f3  clock tree  -29.6     -71         +5.1       not run  n/a    not recorded 93,620
+cts-02       e5146f3  clock tree  -31.0     -99         -24.2      not run  n/a    not recorded 86,482
+cts-03       e5146f3  clock tree  -15.5     -58         -1.9       not run  n/a    24,004       86,562
+groute-01    e5146f3  gl. route   stopped   stopped     stopped    no end   n/a    24,004       86,562
+groute-02    e5146f3  gl. route   -674.4    -1,022,606  -294.8     191      n/a    not recorded not recorded
+groute-03    e5146f3  gl. route   -200.4    -114,911    -206.1     285      n/a    24,089       86,991
+route-01     e5146f3  det. route  not timed not timed   not timed  285      0      24,089       86,991
+signoff-01   e5146f3  sign-off    -159.5    -97,160     -166.0     n/a      12     24,089       86,991
+eco-01       e5146f3  ECO         stopped   stopped     -108.1     n/a      4.4 M  not recorded not recorded
+model-02     none     model       n/a       n/a         n/a        n/a      n/a    n/a          n/a
+bench-02     62c3db9  RTL bench   n/a       n/a         n/a        n/a      n/a    n/a          n/a
+synth-03     62c3db9  synthesis   n/a       n/a         n/a        n/a      n/a    9,679        67,269
+place-04     62c3db9  placement   -0.6      -0.6        -15.7      0 (est.) n/a    21,821       71,346
+groute-04    62c3db9  gl. route   -59.6     -1,230      -14.6      0        n/a    21,821       71,346
+synth-04     e94981d  synthesis   n/a       n/a         n/a        n/a      n/a    9,676        67,254
+place-05     e94981d  placement   -2.3      -5.1        -16.0      0 (est.) n/a    21,818       71,342
+groute-05    e94981d  gl. route   -53.2     -3,404      -14.4      0        n/a    21,818       71,342
+place-06     e94981d  placement   +45.5     0           -16.0      0 (est.) n/a    21,819       71,350
+groute-06    e94981d  gl. route   +12.1     0           -14.4      0        n/a    21,819       71,350
+synth-05     e94981d  synthesis   n/a       n/a         n/a        n/a      n/a    9,608        66,776
+place-07     e94981d  placement   +48.2     0           -16.2      0 (est.) n/a    21,748       70,848
+cts-05       e94981d  clock tree  +4.8      0           -5.3       not run  n/a    22,939       79,398
+groute-07    e94981d  gl. route   -35.2     -146        -9.1       0        n/a    23,105       81,228
+route-02     e94981d  det. route  not timed not timed   not timed  0        0      not recorded not recorded
+signoff-02   e94981d  sign-off    -17.4     -29         -58.8      n/a      2      22,951       75,920
+place-08     e94981d  placement   +49.4     0           -16.2      not run  n/a    21,750       70,857
+cts-06       e94981d  clock tree  +2.9      0           +4.4       not run  n/a    22,954       79,521
+groute-08    e94981d  gl. route   -14.0     -21         -42.6      0        n/a    23,210       81,936
+cts-07       e94981d  clock tree  +2.9      0           +1.5       not run  n/a    22,973       79,626
+groute-09    e94981d  gl. route   -201.4    -8,763      -26.2      0        n/a    23,323       83,293
+cts-08       e94981d  clock tree  +2.9      0           +4.4       not run  n/a    22,954       79,521
+groute-10    e94981d  gl. route   -6.6      -8          -27.7      0        n/a    23,220       82,061
+route-03     e94981d  det. route  not timed not timed   not timed  0        0      not recorded 82,061
 eco-02       e94981d  ECO         -22.5     -112        -24.0      n/a      failed not recorded not recorded
-signoff-03   e94981d  sign-off    -22.5     -112        -24.0      n/a      0     23,065       76,753
-place-09     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,750       70,857
-cts-09       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   22,954       79,521
-cts-10       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   22,972       79,620
-cts-11       e94981d  clock tree  +2.9      0           +4.4       not run  n/a   23,015       79,872
-groute-11    e94981d  gl. route   -5.1      -5          -29.0      0        n/a   23,213       81,980
-groute-12    e94981d  gl. route   -40.9     -69         -28.0      0        n/a   23,202       81,817
-route-04     e94981d  det. route  not timed not timed   not timed  0        0     not recorded 81,817
-eco-03       e94981d  ECO         -50.9     -1,537      -5.5       n/a      0     not recorded 82,483
+signoff-03   e94981d  sign-off    -22.5     -112        -24.0      n/a      0      23,065       76,753
+place-09     e94981d  placement   +49.4     0           -16.2      not run  n/a    21,750       70,857
+cts-09       e94981d  clock tree  +2.9      0           +4.4       not run  n/a    22,954       79,521
+cts-10       e94981d  clock tree  +2.9      0           +4.4       not run  n/a    22,972       79,620
+cts-11       e94981d  clock tree  +2.9      0           +4.4       not run  n/a    23,015       79,872
+groute-11    e94981d  gl. route   -5.1      -5          -29.0      0        n/a    23,213       81,980
+groute-12    e94981d  gl. route   -40.9     -69         -28.0      0        n/a    23,202       81,817
+route-04     e94981d  det. route  not timed not timed   not timed  0        0      not recorded 81,817
+eco-03       e94981d  ECO         -50.9     -1,537      -5.5       n/a      0      not recorded 82,483
 eco-04       e94981d  ECO         stopped   stopped     stopped    n/a      failed not recorded not recorded
-signoff-04   e94981d  sign-off    -58.6     -204        -25.5      n/a      0     23,048       76,509
-eco-05       e94981d  ECO         -51.2     -1,550      -5.7       n/a      0     not recorded not recorded
-eco-06       e94981d  ECO         +7.8      0           +5.1       n/a      0     not recorded 82,558
-signoff-05   e94981d  sign-off    +7.8      0           +5.1       n/a      0     23,107       77,250
-place-10     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
-cts-12       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
-groute-13    e94981d  gl. route   -0.6      -1          -16.1      0        n/a   23,254       82,424
-route-05     e94981d  det. route  +3.1      0           -5.9       0        0     not recorded 82,424
-eco-07       e94981d  ECO         +5.3      0           +5.1       n/a      0     not recorded 82,595
-signoff-06   e94981d  sign-off    +5.3      0           +5.1       n/a      0     23,115       77,287
-eco-08       e94981d  ECO         stopped   stopped     stopped    n/a      14    not recorded not recorded
-place-11     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
-cts-13       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
-groute-14    e94981d  gl. route   -8.2      -17         -17.5      3        n/a   23,275       82,526
-eco-09       e94981d  ECO         stopped   stopped     stopped    n/a      20    not recorded not recorded
-eco-10       e94981d  ECO         stopped   stopped     stopped    n/a      20    not recorded not recorded
-eco-11       e94981d  ECO         +5.5      0           +5.1       n/a      0     not recorded 82,612
-signoff-07   e94981d  sign-off    +5.5      0           +5.1       n/a      0     23,116       77,304
-place-12     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
-cts-14       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
-groute-15    e94981d  gl. route   +9.4      0           -13.9      6        n/a   23,275       82,515
-groute-16    e94981d  gl. route   +12.6     0           -13.7      0        n/a   23,146       81,191
-route-06     e94981d  det. route  +8.2      0           -15.8      0        0     not recorded 81,191
-eco-12       e94981d  ECO         stopped   stopped     stopped    n/a      2,344 not recorded not recorded
-eco-13       e94981d  ECO         +8.2      0           +5.0       n/a      0     not recorded 81,496
-signoff-08   e94981d  sign-off    +8.2      0           +5.0       n/a      0     23,018       76,188
-place-13     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,134
-cts-15       e94981d  clock tree  +0.2      0           +6.5       not run  n/a   22,981       79,765
-place-14     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,769       71,126
-cts-16       e94981d  clock tree  +0.2      0           +6.8       not run  n/a   22,980       79,754
-groute-17    e94981d  gl. route   +5.9      0           -7.1       0        n/a   23,163       81,360
-route-07     e94981d  det. route  -13.1     -13         -5.3       0        0     not recorded not recorded
-eco-14       e94981d  ECO         +5.8      0           +5.0       n/a      0     not recorded 81,536
-signoff-09   e94981d  sign-off    +5.8      0           +5.0       n/a      0     23,025       76,228
-cts-17       e94981d  clock tree  +6.0      0           -4.3       not run  n/a   22,791       83,729
-cts-18       e94981d  clock tree  +6.0      0           -23.8      not run  n/a   22,449       79,000
-groute-18    e94981d  gl. route   +5.5      0           -3.5       0        n/a   22,612       80,322
-cts-19       e94981d  clock tree  +8.3      0           +5.1       not run  n/a   22,483       79,495
-groute-19    e94981d  gl. route   +2.5      0           -1.2       0        n/a   22,637       80,688
-groute-20    e94981d  gl. route   -17.3     -85         -11.3      0        n/a   22,473       80,693
-route-08     e94981d  det. route  +5.6      0           -6.2       0        0     not recorded not recorded
-eco-15       e94981d  ECO         +5.6      0           +5.0       n/a      0     not recorded not recorded
-signoff-10   e94981d  sign-off    +5.6      0           +5.0       n/a      0     22,621       75,114
-route-09     e94981d  det. route  +1.4      0           -4.0       0        0     not recorded not recorded
-eco-16       e94981d  ECO         +10.6     0           +5.1       n/a      0     not recorded not recorded
-signoff-11   e94981d  sign-off    +10.6     0           +5.1       n/a      0     22,647       75,492
-cts-20       e94981d  clock tree  +1.9      0           +3.1       not run  n/a   22,484       79,498
-cts-21       e94981d  clock tree  +8.3      0           +3.1       not run  n/a   22,337       77,469
-place-15     e94981d  placement   +49.4     0           -16.2      not run  n/a   21,768       71,126
-cts-22       e94981d  clock tree  +8.3      0           +3.1       not run  n/a   22,337       77,469
-groute-21    e94981d  gl. route   +8.4      0           +4.9       0        n/a   22,455       78,274
-route-10     e94981d  det. route  +2.8      0           -2.2       0        0     not recorded not recorded
-eco-17       e94981d  ECO         +7.9      0           +5.0       n/a      0     not recorded not recorded
-signoff-12   e94981d  sign-off    +7.9      0           +5.0       n/a      0     22,311       73,085
-============ ======== =========== ========= =========== ========== ======== ===== ============ ========
+signoff-04   e94981d  sign-off    -58.6     -204        -25.5      n/a      0      23,048       76,509
+eco-05       e94981d  ECO         -51.2     -1,550      -5.7       n/a      0      not recorded not recorded
+eco-06       e94981d  ECO         +7.8      0           +5.1       n/a      0      not recorded 82,558
+signoff-05   e94981d  sign-off    +7.8      0           +5.1       n/a      0      23,107       77,250
+place-10     e94981d  placement   +49.4     0           -16.2      not run  n/a    21,769       71,134
+cts-12       e94981d  clock tree  +0.2      0           +6.5       not run  n/a    22,981       79,765
+groute-13    e94981d  gl. route   -0.6      -1          -16.1      0        n/a    23,254       82,424
+route-05     e94981d  det. route  +3.1      0           -5.9       0        0      not recorded 82,424
+eco-07       e94981d  ECO         +5.3      0           +5.1       n/a      0      not recorded 82,595
+signoff-06   e94981d  sign-off    +5.3      0           +5.1       n/a      0      23,115       77,287
+eco-08       e94981d  ECO         stopped   stopped     stopped    n/a      14     not recorded not recorded
+place-11     e94981d  placement   +49.4     0           -16.2      not run  n/a    21,769       71,134
+cts-13       e94981d  clock tree  +0.2      0           +6.5       not run  n/a    22,981       79,765
+groute-14    e94981d  gl. route   -8.2      -17         -17.5      3        n/a    23,275       82,526
+eco-09       e94981d  ECO         stopped   stopped     stopped    n/a      20     not recorded not recorded
+eco-10       e94981d  ECO         stopped   stopped     stopped    n/a      20     not recorded not recorded
+eco-11       e94981d  ECO         +5.5      0           +5.1       n/a      0      not recorded 82,612
+signoff-07   e94981d  sign-off    +5.5      0           +5.1       n/a      0      23,116       77,304
+place-12     e94981d  placement   +49.4     0           -16.2      not run  n/a    21,769       71,134
+cts-14       e94981d  clock tree  +0.2      0           +6.5       not run  n/a    22,981       79,765
+groute-15    e94981d  gl. route   +9.4      0           -13.9      6        n/a    23,275       82,515
+groute-16    e94981d  gl. route   +12.6     0           -13.7      0        n/a    23,146       81,191
+route-06     e94981d  det. route  +8.2      0           -15.8      0        0      not recorded 81,191
+eco-12       e94981d  ECO         stopped   stopped     stopped    n/a      2,344  not recorded not recorded
+eco-13       e94981d  ECO         +8.2      0           +5.0       n/a      0      not recorded 81,496
+signoff-08   e94981d  sign-off    +8.2      0           +5.0       n/a      0      23,018       76,188
+place-13     e94981d  placement   +49.4     0           -16.2      not run  n/a    21,769       71,134
+cts-15       e94981d  clock tree  +0.2      0           +6.5       not run  n/a    22,981       79,765
+place-14     e94981d  placement   +49.4     0           -16.2      not run  n/a    21,769       71,126
+cts-16       e94981d  clock tree  +0.2      0           +6.8       not run  n/a    22,980       79,754
+groute-17    e94981d  gl. route   +5.9      0           -7.1       0        n/a    23,163       81,360
+route-07     e94981d  det. route  -13.1     -13         -5.3       0        0      not recorded not recorded
+eco-14       e94981d  ECO         +5.8      0           +5.0       n/a      0      not recorded 81,536
+signoff-09   e94981d  sign-off    +5.8      0           +5.0       n/a      0      23,025       76,228
+cts-17       e94981d  clock tree  +6.0      0           -4.3       not run  n/a    22,791       83,729
+cts-18       e94981d  clock tree  +6.0      0           -23.8      not run  n/a    22,449       79,000
+groute-18    e94981d  gl. route   +5.5      0           -3.5       0        n/a    22,612       80,322
+cts-19       e94981d  clock tree  +8.3      0           +5.1       not run  n/a    22,483       79,495
+groute-19    e94981d  gl. route   +2.5      0           -1.2       0        n/a    22,637       80,688
+groute-20    e94981d  gl. route   -17.3     -85         -11.3      0        n/a    22,473       80,693
+route-08     e94981d  det. route  +5.6      0           -6.2       0        0      not recorded not recorded
+eco-15       e94981d  ECO         +5.6      0           +5.0       n/a      0      not recorded not recorded
+signoff-10   e94981d  sign-off    +5.6      0           +5.0       n/a      0      22,621       75,114
+route-09     e94981d  det. route  +1.4      0           -4.0       0        0      not recorded not recorded
+eco-16       e94981d  ECO         +10.6     0           +5.1       n/a      0      not recorded not recorded
+signoff-11   e94981d  sign-off    +10.6     0           +5.1       n/a      0      22,647       75,492
+cts-20       e94981d  clock tree  +1.9      0           +3.1       not run  n/a    22,484       79,498
+cts-21       e94981d  clock tree  +8.3      0           +3.1       not run  n/a    22,337       77,469
+place-15     e94981d  placement   +49.4     0           -16.2      not run  n/a    21,768       71,126
+cts-22       e94981d  clock tree  +8.3      0           +3.1       not run  n/a    22,337       77,469
+groute-21    e94981d  gl. route   +8.4      0           +4.9       0        n/a    22,455       78,274
+route-10     e94981d  det. route  +2.8      0           -2.2       0        0      not recorded not recorded
+eco-17       e94981d  ECO         +7.9      0           +5.0       n/a      0      not recorded not recorded
+signoff-12   e94981d  sign-off    +7.9      0           +5.0       n/a      0      22,311       73,085
+============ ======== =========== ========= =========== ========== ======== ====== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
 (10,393 um2) from placement on. Cells count every instance but fill, the nine

@@ -90,26 +90,26 @@ The full report is ``clock_signoff_12.txt`` (``make clock-report`` on the
 final database, with the sign-off command's parasitics and power table);
 release 1.1's is ``clock_base_annaba_fls.txt``.
 
-=======================================  ==========  ==========================
-Cells                                    signoff-09  signoff-12
-=======================================  ==========  ==========================
-trunk and root buffers                   2,521       22 (BUFx8 to BUFx24)
+=======================================  ============  ==========================
+Cells                                    signoff-09    signoff-12
+=======================================  ============  ==========================
+trunk and root buffers                   2,521         22 (BUFx8 to BUFx24)
                                          (BUFx12f)
-branch stand-ins                         none        39 (BUFx2 to BUFx6f)
-leaf buffers                             232 (BUFx8) 1,065 (BUFx4f 492, BUFx6f
-                                                     214, BUFx8 209, BUFx12f
-                                                     150)
-delay buffers                            88 BUFx12f  123 BUFx2
-dummy loads                              1,056       0
-leaf copies                              59          0
-macro clock buffers                      9           9
-clock gates                              154 ICGx1   154 (ICGx1 22, x2 24, x3
-                                                     7, x4 2, x5 99)
-all clock cells                          4,119       1,412
-clock wire, routed                       61,271 um   44,352 um
-levels from the pin                      16          9
-clock power                              7.762 mW    4.402 mW
-=======================================  ==========  ==========================
+branch stand-ins                         none          39 (BUFx2 to BUFx6f)
+leaf buffers                             232 (BUFx8)   1,065 (BUFx4f 492, BUFx6f
+                                                       214, BUFx8 209, BUFx12f
+                                                       150)
+delay buffers                            88 BUFx12f    123 BUFx2
+dummy loads                              1,056         0
+leaf copies                              59            0
+macro clock buffers                      9             9
+clock gates                              154 ICGx1     154 (ICGx1 22, x2 24, x3
+                                                       7, x4 2, x5 99)
+all clock cells                          4,119         1,412
+clock wire, routed                       61,271 um     44,352 um
+levels from the pin                      16            9
+clock power                              7.762 mW      4.402 mW
+=======================================  ============  ==========================
 
 Insertion delay, mean (min to max), ps
 --------------------------------------
