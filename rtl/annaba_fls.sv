@@ -28,7 +28,9 @@ module annaba_fls
 
   // The port units leave reset one cycle after the others, so that the ready,
   // valid and interrupt registers stay low for four cycles after the pin
-  // register rises while still falling with the others.
+  // register rises. The units' resets arrive three edges after rst_n falls,
+  // so the pin itself clears these three registers as well, which covers
+  // those edges for any reset of the minimum length.
   logic reset_pin;
   logic reset_tree;
   logic reset_tree_late;
@@ -41,6 +43,7 @@ module annaba_fls
   logic rst_recip;
   logic rst_feed;
   logic [LANES-1:0] rst_lane;
+  logic port_hold_n;
 
   always_ff @(posedge clk) begin
     reset_pin      <= rst_n;
@@ -56,6 +59,8 @@ module annaba_fls
     rst_feed       <= reset_tree;
     rst_lane       <= {LANES{reset_tree}};
   end
+
+  assign port_hold_n = rst_n;
 
   // ingress and staging
 
@@ -73,6 +78,7 @@ module annaba_fls
   fls_ingress u_ingress (
     .clk(clk),
     .rst_n(rst_ingress),
+    .port_hold_n(port_hold_n),
     .scan_en(scan_en),
     .s_axis_tdata(s_axis_tdata),
     .s_axis_tvalid(s_axis_tvalid),
@@ -155,6 +161,7 @@ module annaba_fls
   fls_egress u_egress (
     .clk(clk),
     .rst_n(rst_egress),
+    .port_hold_n(port_hold_n),
     .scan_en(scan_en),
     .push_valid(push_valid),
     .push_data(push_data),

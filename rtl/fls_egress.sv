@@ -1,6 +1,7 @@
 module fls_egress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_hold_n,
   input  logic         scan_en,
   input  logic         push_valid,
   input  logic [127:0] push_data,
@@ -93,7 +94,9 @@ module fls_egress (
       m_axis_tlast  <= 1'b0;
       skid_valid    <= 1'b0;
     end else begin
-      if (out_load)
+      if (!port_hold_n)
+        m_axis_tvalid <= 1'b0;
+      else if (out_load)
         m_axis_tvalid <= skid_valid | pop;
       if (out_fill)
         m_axis_tlast <= skid_valid ? skid_last : head_last;
@@ -121,7 +124,7 @@ module fls_egress (
     if (!rst_n)
       irq_done <= 1'b0;
     else
-      irq_done <= irq_in;
+      irq_done <= port_hold_n & irq_in;
   end
 
 endmodule

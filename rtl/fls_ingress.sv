@@ -1,6 +1,7 @@
 module fls_ingress (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         port_hold_n,
   input  logic         scan_en,
   input  logic [127:0] s_axis_tdata,
   input  logic         s_axis_tvalid,
@@ -46,7 +47,7 @@ module fls_ingress (
     end else begin
       main_valid    <= main_valid_next;
       spare_valid   <= spare_valid_next;
-      s_axis_tready <= !spare_valid_next;
+      s_axis_tready <= port_hold_n & !spare_valid_next;
     end
   end
 

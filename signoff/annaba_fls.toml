@@ -23,8 +23,9 @@ model = ["tb/macros/fakeram_256x128.sv"]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
 
-# rst_n is sampled by one flop beside its pin and has an input delay in both
-# modes, so it is a synchronous input and needs no [[crossing]] entry.
+# rst_n is sampled by one flop beside its pin and also clears the ready, valid
+# and interrupt port flops. It has an input delay in both modes, so it is a
+# synchronous input and needs no [[crossing]] entry.
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -83,8 +83,8 @@ package fls_tb_pkg;
   localparam int RESET_QUIET_CYCLES = 4;
 
   // edges from the first edge that samples rst_n low until the ports must be
-  // low: the pin register, the two pipeline stages and the port register.
-  localparam int RESET_ACT_EDGES = 4;
+  // low: they are low while the sampled reset is low.
+  localparam int RESET_ACT_EDGES = 1;
 
   // port count minus reported count allowed for a command with nothing queued
   // ahead of it. The path holds the input skid register, the packet check, the
