@@ -615,9 +615,13 @@ Reset
 -----
 
 ``rst_n`` is sampled by one register beside its pin and pipelined by two more
-stages to the units. Ingress and egress leave reset one cycle after the
-other units, so that ``s_axis_tready``, ``m_axis_tvalid`` and ``irq_done`` stay
-low for four cycles after the sampled reset rises. The minimum reset length
+stages to the units, whose resets therefore act from the fourth edge that
+samples ``rst_n`` low. The pin also clears the ``s_axis_tready``,
+``m_axis_tvalid`` and ``irq_done`` registers directly, so these outputs are low
+from the first such edge and no beat is taken or handed over while the units
+behind them enter reset. Ingress and egress leave reset one cycle after the
+other units, so that the three outputs stay low for four cycles after the
+sampled reset rises. The minimum reset length
 is 8 cycles, which covers the three stages, the deepest control pipeline (the
 ten cycles of the read-modify-write pipeline, the split-word stage included,
 are cleared by the valid bits, which all reset in one cycle) and a margin.
