@@ -155,7 +155,8 @@ state also sends a refused packet. A packet dropped at arrival never enters
 staging, so the packets around it are unaffected.
 
 The maximum packet length is 21 beats (a row with five blocks). Staging holds
-128 beats, so a packet of legal length always fits. A row whose ``tlast``
+128 beats, so a packet of legal length always fits. ``s_axis_tready`` falls
+once staging's 128 beats and the input skid register's two are full. A row whose ``tlast``
 has not come by the end of its length is found malformed at the next beat,
 and its remaining beats are discarded through ``tlast``.
 
@@ -188,7 +189,7 @@ Bits        Field
 30:16       slot map, window position ``p`` in bits ``16+3p+2 : 16+3p``
 31          reserved
 63:32       solve cycle count (as SOLVE_CYCLES)
-95:64       STATUS at the end of the solve
+95:64       STATUS at the end of the solve, matrix state factored (2)
 127:96      reserved
 =========== ==============================================================
 
@@ -202,7 +203,9 @@ Marginalize done
 
 One beat: bits 7:0 are 0x82, bits 10:8 the number of keyframes now held in
 the prior (``n - 1``), bits 30:16 the new slot map, bits 63:32 the
-marginalization cycle count (as MARG_CYCLES) and bits 95:64 STATUS.
+marginalization cycle count (as MARG_CYCLES) and bits 95:64 STATUS after the
+marginalization (matrix state none, prior valid, keyframe count 0 and ``n - 1``
+keyframes held in the prior).
 
 Register value
 ~~~~~~~~~~~~~~
@@ -236,14 +239,19 @@ last prior word is written and the slot map changes (marginalize), as the
 specification derives (Phase counts). Packets queued in staging ahead of the
 command are not counted.
 
+The counts of a full five-keyframe window with every pivot passing are fixed
+(specification, Throughput). Every other count depends on latencies that the
+specification leaves to the implementation, so it is free within the limits
+and the allowance below.
+
 Only the counts depend on the lane count. A
 block built with three lanes and one built with four send the same packets,
 bit for bit, except for these counts.
 
 Measured from the handshake of the command beat to the last beat of its
-result packet, with the result of the packet ahead of the command out before
-the command is taken and the sink always ready, a phase takes at most 16
-cycles more than its reported count. The allowance is the same at both lane
+result packet, with the command's beat taken after the last beat of the output
+of the packet just before it and the sink always ready, a phase takes at most
+16 cycles more than its reported count. The allowance is the same at both lane
 counts, because the count ends on the same event at both. The increment
 header leaves before the increment words, so a sink that stalls during them
 makes the port count exceed the reported count by more than this.
@@ -273,7 +281,8 @@ Address Name           Access Reset      Contents
 Any other address reads 0 with the unmapped bit set in the register value
 packet, and a write to it or to a read-only register is ignored. The drop
 counters are 16 bits wide, saturate at 0xFFFF and read zero-extended. CLEAR
-reads 0.
+reads 0. A drop counted in the cycle in which CLEAR acts is kept, counted
+after the clear.
 
 STATUS:
 
@@ -299,9 +308,12 @@ Interrupt
 
 The done pending bit is set when a solve or a marginalization ends, in the
 cycle that its result packet is handed to the output. ``irq_done`` is the
-registered AND of done pending and enable. A register write of 1 to IRQ bit 0
-clears done pending when the write is taken. If a phase ends in the same cycle,
-the bit stays set.
+registered AND of done pending and enable. It is high no later than the cycle
+in which the last beat of the result packet is first offered on ``m_axis``,
+and can rise earlier when the sink stalls. A register write of 1 to IRQ bit 0
+clears done pending when the write is taken. A write queued behind a solve or
+marginalize is taken after that phase ends, so it clears the bit that the
+phase set.
 
 Reset
 -----
@@ -343,8 +355,10 @@ Procedures for the signal processor
 
 A window is processed as: window start, the rows of every factor, then solve.
 Gauss-Newton iterations repeat this at the new linearization point. The final
-iteration ends with window start, rows and marginalize instead of solve. The
-marginalize done packet gives the new slot map. The next window uses ``n`` equal
+iteration ends with window start, rows and marginalize instead of solve. In
+that iteration only the rows of factors that involve position 0 are sent,
+because the prior keeps every factor that it is given and the next window
+sends the others again. The marginalize done packet gives the new slot map. The next window uses ``n`` equal
 to the keyframes held in the prior plus one, and rows for the new keyframe
 name the slot that the map offers at position ``n - 1``.
 

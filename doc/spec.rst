@@ -53,7 +53,7 @@ covers rows ``16P`` to ``16P + 15`` and columns ``16Q`` to ``16Q + 15``. A
 group ``m``, 0 to 19), with row ``4m + l`` in entry ``l``. Entry ``l`` of a word
 is bits ``32l + 31 : 32l``. A tile is 64 words. A word of a diagonal tile with
 ``4m + 3 < j`` lies wholly above the diagonal and is never used. The others
-are the lower words, 40 in each diagonal tile, 64 in each other tile, 904 in
+are the lower words, 40 in each diagonal tile, 64 in each other tile, 840 in
 all. In a lower word of a diagonal tile the entries with row below the column
 always hold +0.
 
@@ -608,8 +608,13 @@ A bubble is counted against the first rule that it meets. An ``L`` register
 bubble waits for an S op's word, a back substitution bubble for an ``x`` value,
 a bank bubble for the macro port that the op issued 9 cycles earlier writes,
 and a reciprocal bubble for ``rho(k)``. A cycle is an issue rule bubble only
-when an op was ready in it. The block's reported counts must equal the
-schedule model's, at both lane counts, in every case.
+when an op was ready in it. Only the full-window figures of this table are
+fixed. The count of any other window depends on latencies that this
+specification leaves open (the reciprocal's among them), so it is free within
+the limit and the port allowance of the interface document (Cycle counts). The
+block reports these full-window counts exactly at both lane counts, as the
+largest counts of the workload case, and the testbench masks the counts in
+every other comparison with a model case.
 
 Reset
 -----
