@@ -165,15 +165,15 @@ Output packets
 
 Output packets leave in the order of the input packets that caused them.
 
-================== ====== ======= ============================================
-Packet             Type   Beats   Cause
-================== ====== ======= ============================================
-increment          0x81   21      solve
-marginalize done   0x82   1       marginalize
-register value     0x83   1       register read
+================== ====== ======== ============================================
+Packet             Type   Beats    Cause
+================== ====== ======== ============================================
+increment          0x81   21       solve
+marginalize done   0x82   1        marginalize
+register value     0x83   1        register read
 prior              0x84   1 or 561 prior read
-refused            0x85   1       solve or marginalize outside assembling
-================== ====== ======= ============================================
+refused            0x85   1        solve or marginalize outside assembling
+================== ====== ======== ============================================
 
 Increment
 ~~~~~~~~~
