@@ -2,20 +2,20 @@ name,figure,value
 annaba_fls,bench_lanes,3
 annaba_fls,bench_marg_cycles,14554
 annaba_fls,bench_solve_cycles,32604
-annaba_fls,cell_area_um2,11917.3
+annaba_fls,cell_area_um2,11950.6
 annaba_fls,core_area_um2,38601.6
 annaba_fls,die_area_um2,39498.4
 annaba_fls,excepted_endpoints,0
 annaba_fls,exceptions,1
-annaba_fls,hold_slack_ns,0.005049
+annaba_fls,hold_slack_ns,0.005214
 annaba_fls,marg_cycles_at_4_lanes,10915.5
 annaba_fls,period_ns,1.176
-annaba_fls,power_mw,72.8918
-annaba_fls,setup_slack_ns,0.007858
+annaba_fls,power_mw,72.4572
+annaba_fls,setup_slack_ns,0.008854
 annaba_fls,solve_cycles_at_4_lanes,24453
-annaba_fls,synth_cells,66776
+annaba_fls,synth_cells,66892
 annaba_fls,timed_endpoints,79109
-annaba_fls,wire_length_um,738555
+annaba_fls,wire_length_um,735902
 annaba_fls4,bench_lanes,4
 annaba_fls4,bench_marg_cycles,11000
 annaba_fls4,bench_solve_cycles,24927
