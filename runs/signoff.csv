@@ -19,17 +19,17 @@ annaba_fls,wire_length_um,735902
 annaba_fls4,bench_lanes,4
 annaba_fls4,bench_marg_cycles,11000
 annaba_fls4,bench_solve_cycles,24927
-annaba_fls4,cell_area_um2,12463.5
+annaba_fls4,cell_area_um2,12438.6
 annaba_fls4,core_area_um2,39612.4
 annaba_fls4,die_area_um2,40496.3
 annaba_fls4,excepted_endpoints,0
 annaba_fls4,exceptions,1
-annaba_fls4,hold_slack_ns,0.005147
+annaba_fls4,hold_slack_ns,0.00255
 annaba_fls4,marg_cycles_at_4_lanes,11000
 annaba_fls4,period_ns,1.176
-annaba_fls4,power_mw,74.0382
-annaba_fls4,setup_slack_ns,0.007181
+annaba_fls4,power_mw,73.5327
+annaba_fls4,setup_slack_ns,0.005595
 annaba_fls4,solve_cycles_at_4_lanes,24927
-annaba_fls4,synth_cells,72218
+annaba_fls4,synth_cells,71646
 annaba_fls4,timed_endpoints,79992
-annaba_fls4,wire_length_um,733147
+annaba_fls4,wire_length_um,728883
