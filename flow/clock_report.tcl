@@ -597,6 +597,7 @@ set tool_messages {
   RSZ-0040 {^Inserted (\d+) buffers\.$} setup
   RSZ-0042 {^Inserted (\d+) tie \S+ instances\.$} tie
   RSZ-0043 {^Swapped pins on (\d+) instances\.$} -
+  RSZ-0045 {^Inserted (\d+) buffers, \d+ to split loads\.$} setup
   RSZ-0046 {^Found (\d+) endpoints with hold violations\.$} -
   RSZ-0049 {^Cloned (\d+) instances\.$} clone
   RSZ-0051 {^Resized (\d+) instances: \d+ up, \d+ up match, \d+ down, \d+ VT$} -
@@ -944,7 +945,7 @@ if {$netlist_path eq ""} {
   puts $report ""
   puts $report "Added cells are those whose names the synthesized netlist lacks. Made in logs is what"
   puts $report "the stage logs give as made: RSZ-0042, RSZ-0027 and RSZ-0028, RSZ-0038 for all"
-  puts $report "repair_design prefixes together, RSZ-0040, RSZ-0049, RSZ-0032, CTS-0018 less CTS-0100"
+  puts $report "repair_design prefixes together, RSZ-0040 and RSZ-0045, RSZ-0049, RSZ-0032, CTS-0018 less CTS-0100"
   puts $report "for tree buffers, CTS-0100, CTS-0037, CTS-0207, and the flow's own lines for fanout trees,"
   puts $report "leaf copies, macro clock buffers and far-load buffers. Tree buffers add one for each"
   puts $report "CTS-0011 line that parts a net's registers from its macros and gates (clkbuf_regs_*),"
