@@ -686,9 +686,9 @@ the registers reach gets BUFx2 stages ahead of its branch cell, one for each
 gave each gate a branch of BUFx12f down to 15 registers a leaf and matched the
 ungated registers to those branches with delay buffers, which put every
 register 345.7 to 429.1 ps after the pin at SS. The structure above puts
-them 252.7 to 391.2 ps after the pin at SS, 295.5 ps on average, at three
-lanes (signoff-12), and 248.8 to 356.1 ps, 290.6 ps on average, at four
-(fls4-signoff-04).
+them 258.0 to 380.1 ps after the pin at SS, 297.0 ps on average, at three
+lanes (signoff-13), and 259.4 to 374.4 ps, 301.4 ps on average, at four
+(fls4-signoff-05).
 
 The macros' clock pins are kept off the tree while it is built and then
 joined to it one stage above the leaf net of their earliest write-side bank
@@ -755,7 +755,9 @@ area as the floorplan reads it from the LEF) and nine macros of
 differs from that synthesis only by the read data registers' clock gates:
 it has 67,254 cells (synth-04) and a starting utilization of 51.99% on this
 outline. Synthesis that keeps every state register's RTL encoding, as the
-flow has done since, gives 66,776 cells of 9,607.5 um2 and 51.81% (synth-05).
+flow has done since, gives 66,776 cells of 9,607.5 um2 and 51.81% (synth-05),
+and the RTL of commit 070afdc 66,892 cells of 9,635.9 um2 and 51.89%
+(synth-06).
 
 ==============================  ==========  ============  ==========
 Outline of the second freeze    Width (um)  Height (um)   Area (um2)
@@ -786,5 +788,6 @@ phase counts and the read data registers, and the RTL was frozen again at
 three lanes at commit e94981d, with the outline above. After a freeze a
 change to the RTL needs a reason from a sign-off report, a timing path, a
 review finding or a failing test, and the run record that follows it names
-that reason. The outline stays fixed through such changes, so their area
+that reason. One such change followed, at commit 070afdc, for a failing
+reset test (bench-03). The outline stays fixed through such changes, so their area
 shows as a change of utilization.
