@@ -115,6 +115,14 @@ groute-21    e94981d  gl. route   +8.4      0           +4.9       0        n/a 
 route-10     e94981d  det. route  +2.8      0           -2.2       0        0      not recorded not recorded
 eco-17       e94981d  ECO         +7.9      0           +5.0       n/a      0      not recorded not recorded
 signoff-12   e94981d  sign-off    +7.9      0           +5.0       n/a      0      22,311       73,085
+bench-03     070afdc  RTL bench   n/a       n/a         n/a        n/a      n/a    n/a          n/a
+synth-06     070afdc  synthesis   n/a       n/a         n/a        n/a      n/a    9,636        66,892
+place-16     070afdc  placement   +49.3     0           -15.7      not run  n/a    21,793       71,310
+cts-23       070afdc  clock tree  +3.4      0           -3.9       not run  n/a    22,336       77,511
+groute-22    070afdc  gl. route   +10.6     0           -0.2       0        n/a    22,487       78,781
+route-11     070afdc  det. route  +4.7      0           -2.0       0        0      not recorded not recorded
+eco-18       070afdc  ECO         +8.9      0           +5.2       n/a      0      not recorded not recorded
+signoff-13   070afdc  sign-off    +8.9      0           +5.2       n/a      0      22,344       73,601
 ============ ======== =========== ========= =========== ========== ======== ====== ============ ========
 
 Area is standard-cell area at synthesis, and standard-cell plus macro area
@@ -369,6 +377,13 @@ fls4-groute-06  e94981d  gl. route   +10.0     0           +2.6       0        n
 fls4-route-03   e94981d  det. route  +7.2      0           -4.4       0        0     not recorded not recorded
 fls4-eco-03     e94981d  ECO         +7.2      0           +5.1       n/a      0     not recorded not recorded
 fls4-signoff-04 e94981d  sign-off    +7.2      0           +5.1       n/a      0     22,857       77,373
+fls4-synth-02   070afdc  synthesis   n/a       n/a         n/a        n/a      n/a   10,148       71,646
+fls4-place-03   070afdc  placement   +49.3     0           -15.4      not run  n/a   22,294       75,511
+fls4-cts-09     070afdc  clock tree  +0.6      0           -3.2       not run  n/a   22,839       81,682
+fls4-groute-07  070afdc  gl. route   +6.0      0           +6.7       0        n/a   22,967       82,660
+fls4-route-04   070afdc  det. route  +2.3      0           +1.7       0        0     not recorded not recorded
+fls4-eco-04     070afdc  ECO         +5.6      0           +2.6       n/a      0     not recorded not recorded
+fls4-signoff-05 070afdc  sign-off    +5.6      0           +2.6       n/a      0     22,832       77,573
 =============== ======== =========== ========= =========== ========== ======== ===== ============ ========
 
 - ``fls4-synth-01`` and ``fls4-place-01``: the four-lane design
@@ -565,3 +580,32 @@ both designs' function checks and ``--early`` runs.
   beside it: SIGNOFF PASS, 29 checks each, lock, goals (the four-lane die,
   40,496 um2, among them) and record among them (``signoff_12.rst``,
   ``fls4_05.rst``, sections Release run).
+
+- ``bench-03``: the testbench that checks the ready, valid and interrupt
+  ports from the first edge that samples ``rst_n`` low, on the RTL of
+  release 1.2 (6 of 12 runs failed at each lane count) and on the RTL of
+  commit 070afdc (all 12 pass at both), with the function checks of both
+  designs (``bench_03.rst``).
+
+- ``synth-06`` to ``signoff-13``: the three-lane design on the RTL of commit
+  070afdc, ``make signoff SIGNOFF_ARGS=--record NUM_CORES=8`` in a clean clone
+  of that commit from an empty build folder (``signoff_13.rst``). SIGNOFF
+  PASS with every own check passing: standard-cell power 22.035 mW,
+  register clock arrival 297.0 ps at SS, port skew 30.2 ps at SS in
+  ``func``.
+
+- ``fls4-synth-02`` to ``fls4-signoff-05``: the four-lane design on the RTL
+  of commit 070afdc in a second clean clone of that commit from an empty
+  build folder at 8 threads, ``make groute`` beside the three-lane build and
+  ``make signoff SIGNOFF_ARGS=--record`` once the three-lane ECO stage had
+  written its database (``fls4_06.rst``). SIGNOFF PASS with every own check
+  passing: standard-cell power 23.119 mW, port skew 35.2 ps at SS in
+  ``func``; the register clock arrival, 301.4 ps at SS, misses the 300 ps
+  target by 1.4 ps.
+
+- ``release-05`` and ``fls4-release-05``: ``signoff run signoff/NAME.toml
+  --release -j 6`` on the databases of ``signoff-13`` and
+  ``fls4-signoff-05``, from the project's checkout with the locked limits
+  beside it (``signoff_13.rst``, ``fls4_06.rst``, sections Release run).
+  SIGNOFF PASS, 29 checks each, lock, goals (the four-lane die, 40,496 um2,
+  among them) and record among them.

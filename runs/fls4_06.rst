@@ -159,3 +159,23 @@ macro clock windows met at SS and FF, least write lag +3.8 ps at u_bank_w3
 at FF, largest read lag +103.9 ps at u_bank_p2 at SS), the view check and
 the abstract check at the top passed, and every broken input failed its
 check.
+
+Release run
+-----------
+
+``fls4-release-05``: ``signoff run signoff/annaba_fls4.toml --release -j 6
+--out build/annaba_fls4/signoff/release`` on this database, from the
+project's checkout at commit b4b443c with the locked limits beside it and
+``runs/signoff.csv`` holding this run's recorded figures (later commits
+during the run changed records, documents, the pending row's wording and
+the clock report script only):
+
+.. code-block:: text
+
+   PASS  lock         3 of 3 items passed, 0 s
+   ...
+   pass  die_area_um2 40496 (at most 40497)
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS annaba_fls4: 29 passed; not applicable: frozen, antenna,
+     rebuilt, levels, faults
