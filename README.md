@@ -44,7 +44,8 @@ the 300 ps target of release 1.2, which is listed as open below.
 
 ## Release 1.3
 
-Release 1.3 is the commit that adds this section. Both designs are built on the RTL
+Release 1.3 is commit ec23c3a, the commit that added this section; the
+commit that put this hash here changes the README only. Both designs are built on the RTL
 of commit 070afdc, which makes the pin of `rst_n` clear the `s_axis_tready`,
 `m_axis_tvalid` and `irq_done` registers as well, so that the three outputs
 are low from the first edge that samples `rst_n` low; before it they stayed
